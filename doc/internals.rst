@@ -110,3 +110,45 @@ The fit loop of a lane runs from the cycle in which ``rfd_chroma_recon`` reconst
 ``rfd_intake`` has a fabric side and a core side joined by an 8-entry asynchronous FIFO. The fabric side registers the input, assigns lanes to headers, keeps the open state of each slot's two substreams, applies lane-enable changes and drives ``cmp_space``. Each FIFO entry carries the beat, its lane and a drop flag. The core side writes headers to the header SRAM, reads the header when a substream starts, enforces lengths, writes the markers and words to the lanes at up to one word a cycle for each lane, and counts errors. It returns to the fabric side, for each of the eight lane FIFOs, a Gray-coded count of words freed (read, skipped or dropped) and of records freed.
 
 ``rfd_fit_engine`` takes one request a cycle from the four lanes in round-robin order, and returns each result to the lane that asked. ``rfd_merge`` keeps a two-beat buffer for each lane, sends one beat a cycle in round-robin order, and counts completed tiles. ``rfd_regs`` holds the reg_clk front end, the handshake into core_clk and the register file.
+
+5. Wrappers and unit ports at the top
+=====================================
+
+The wrappers have the ports given in the following table. Read data of both SRAM wrappers is valid in the cycle after the access and holds until the next access.
+
+==================  ===================================================================================
+Module              Ports
+==================  ===================================================================================
+rfd_sync            ``#(WIDTH)``, clock, data_in[WIDTH-1:0], data_out[WIDTH-1:0], three stages, no reset
+rfd_clock_gate      clock, enable, scan_en, gated_clock
+rfd_sram_128x64     clock, enable, write, address[6:0], write_data[63:0], read_data[63:0]
+rfd_sram_256x64     clock, enable, write, address[7:0], write_data[63:0], read_data[63:0]
+==================  ===================================================================================
+
+``rfd_intake`` has the following ports besides the ``cmp_*`` ports of the top. Per-lane signals are packed vectors of four lanes, lane L in the L-th slice.
+
+==========================  =====  =======  ==============  ===================================================
+Port                        Dir    Width    Clock           Function
+==========================  =====  =======  ==============  ===================================================
+fabric_clk, core_clk        in     1                        clocks
+fabric_reset_n              in     1        fabric_clk      path reset, either core or fabric reset, synchronized
+core_reset_n                in     1        core_clk        path reset, either core or fabric reset, synchronized
+lane_enable_mask            in     4        core_clk        requested enables, stable between writes
+lane_enable_write           in     1        core_clk        pulse when LANE_ENABLE is written
+lane_enable_pending         out    1        core_clk        STATUS bit 0
+lane_enable_active          out    4        core_clk        STATUS bits 7:4
+tile_complete               in     1        core_clk        pulse from the merge per completed tile
+busy                        out    1        core_clk        a tile is outstanding
+error_length                out    1        core_clk        pulse per length error
+error_protocol              out    1        core_clk        pulse per protocol error
+stream_valid                out    4        core_clk        lane stream ports of section 2
+stream_chroma               out    4        core_clk
+stream_kind                 out    8        core_clk
+stream_data                 out    256      core_clk
+credit_luma_words           in     28       core_clk
+credit_chroma_words         in     24       core_clk
+credit_luma_tile            in     4        core_clk
+credit_chroma_tile          in     4        core_clk
+==========================  =====  =======  ==============  ===================================================
+
+The intake has a parameter ``LANES`` (3 or 4). The lane-enable reset value and the enable masks are limited to the lanes present.
