@@ -1,0 +1,160 @@
+==========================================
+Hamilton-RFD Design Specification
+==========================================
+
+.. Architecture, floorplan and clocking of the decompressor
+
+1. Design
+=========
+
+The Hamilton-RFD block decompresses reference-frame tiles for the 10-bit HDR video decoder of the cockpit SoC. Compressed tiles arrive from the fabric on a 128-bit stream. Each tile is decoded by one of four lanes, and its samples leave on a 128-bit stream to motion compensation. Chroma is predicted from 2x2-averaged luma by a linear model whose parameters are solved for every 8x8 chroma block by one fit engine that the lanes share. The 544-bit display read-data bus crosses the block through one register stage.
+
+The block is built in the ASAP7 kit. The core clock runs at 1.06 GHz (943 ps), timed at SS, 0.63 V and 100 C with 5% OCV and a 7% aging derate on top of it. The ports, formats and registers are given in the interface specification, and the units' boundaries in the internal interfaces document.
+
+2. Levels
+=========
+
+The design has two sign-off levels. The lane, ``rfd_lane``, is a hardened partition built once and placed four times. The top, ``rfd_top``, holds the intake, the header SRAM, the fit engine, the merge, the register port and the pass-through stage. Every port of the lane is registered on both sides of its boundary, so no path crosses it with more than wire delay, and flow control across it uses credits.
+
+The parameter ``LANES`` of ``rfd_top`` takes 3 or 4. It is set from the first synthesis to the value whose placed cell count comes nearest 50,000.
+
+3. Clocks, resets and modes
+===========================
+
+3.1 Clocks
+----------
+
+The three clocks are mutually asynchronous. The SDC names each clock as its port. The clocks are listed in the following table.
+
+=============  ============  ============  ===============================================================
+Clock          Period, func  Period, shift  Logic
+=============  ============  ============  ===============================================================
+core_clk       0.943 ns      10 ns          lanes, header SRAM, fit engine, merge, register file
+fabric_clk     1.000 ns      10 ns          compressed input, write side of the intake FIFO, pass-through
+reg_clk        5.000 ns      10 ns          register port front end
+=============  ============  ============  ===============================================================
+
+Every crossing between clocks is a synchronizer of three stages behind ``rfd_sync``, a Gray-coded count, or data that a synchronized request holds stable. Each crossing is bounded in the SDC by a maximum delay of one core period.
+
+3.2 Resets
+----------
+
+Each clock has its own active-low reset input. Every flop resets synchronously, because no ASAP7 scan flop has an asynchronous reset. Each reset is synchronized into every domain whose logic it clears or whose port it must hold. The core and fabric resets together form the path reset of each of those two domains, so either one clears the whole decompression path. The configuration registers are cleared by the core reset alone, and the register handshake by the register reset alone. The pass-through stage has no reset. The minimum length of every reset is 80 ns, which is 16 reg_clk periods and covers three synchronizer stages in the slowest domain and one register handshake.
+
+3.3 Modes
+---------
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and the three clocks run at 100 MHz from one tester clock, so they are timed as one synchronous group.
+
+4. Data flow
+============
+
+4.1 Intake
+----------
+
+The fabric side of ``rfd_intake`` registers each beat, assigns each header to a lane, keeps the open state of each slot's two substreams, and drives ``cmp_space``. An 8-entry asynchronous FIFO carries the beats to core_clk with their lane and a drop flag. The core side writes each header into the 128x64 header SRAM at its slot, reads it back when a substream starts, makes each substream exactly as long as its header states, and passes start markers, data words and end markers to the lanes at up to one 64-bit word a cycle for each lane.
+
+The fabric side computes ``cmp_space`` from the beats it has accepted for each lane FIFO and from Gray-coded counts of the words and records that the core side has freed. Words dropped by length enforcement are freed at once, so an overlong substream never blocks a FIFO.
+
+4.2 Lane
+--------
+
+Each lane holds a 128x64 stream buffer split into a luma FIFO of 80 words and a chroma FIFO of 48 words, with eight substream records each. The luma decoder reads two Rice codes a cycle with separate states for even and odd columns. The luma reconstruction predicts from the row above, writes 2x2-averaged luma into the 256x64 luma buffer, which holds three tiles of 80 words, and sends the samples to the output packer. The chroma decoder reads one code a cycle, Cb and Cr alternating. The chroma reconstruction predicts each sample from averaged luma with the block's alpha and beta, accumulates the six sums of the block, and asks the fit engine for the next block's parameters.
+
+Past the end of a substream the stream buffer supplies zero words, so the last codes of a tile decode without waiting for the next tile. After a tile's last code the decoder drops the rest of its substream, so a corrupt tile stays inside its own tile.
+
+4.3 Fit engine and merge
+------------------------
+
+The fit engine takes one request a cycle from the lanes in round-robin order and solves alpha and beta for Cb and Cr in a fixed pipeline. The merge holds two beats for each lane, returns a credit for each beat that it sends, and puts one beat a cycle on the pixel output in round-robin order.
+
+4.4 Units
+---------
+
+The units and their planned sizes are given in the following table. Cell counts are synthesized cells and are estimates until the first synthesis replaces them.
+
+==================  =====  ===========================================================  ========
+Unit                Level  Function                                                     Cells
+==================  =====  ===========================================================  ========
+rfd_intake          top    input register, asynchronous FIFO, header SRAM, lane         3,000
+                           assignment, length enforcement, ``cmp_space``
+rfd_fit_engine      top    least-squares solve for Cb and Cr, one request a cycle        4,500
+rfd_merge           top    two-beat credit buffer for each lane, round-robin merge      1,800
+rfd_regs            top    reg_clk front end, handshake into core_clk, register file       900
+rfd_passthrough     top    544-bit register stage on fabric_clk                           700
+rfd_stream_buffer   lane   two circular FIFOs in one SRAM, substream records                700
+rfd_rice_luma       lane   two luma residuals a cycle                                    2,000
+rfd_rice_chroma     lane   one chroma residual a cycle                                     900
+rfd_luma_recon      lane   prediction from the row above, 2x2 average, luma buffer       1,600
+rfd_chroma_recon    lane   linear prediction, block sums, fit request                    1,500
+rfd_lane_out        lane   packing into 128-bit beats, four-beat FIFO                    1,000
+==================  =====  ===========================================================  ========
+
+5. Cycle budgets
+================
+
+5.1 Fit loop
+------------
+
+A lane's tile time is set by chroma, which reconstructs one sample a cycle and waits for the fit loop before every block but the first. The loop is counted from the cycle in which the last chroma sample of a block is reconstructed to the cycle in which the first sample of the next block is reconstructed. Its planned steps are given in the following table.
+
+=================================================  ======
+Step                                               Cycles
+=================================================  ======
+last product into the block's sums                 2
+lane request register to engine input register     2
+solve                                              9
+engine result register to lane parameter register  2
+parameter register to first reconstructed sample   1
+total without contention                           16
+=================================================  ======
+
+The bound is 20 cycles. With four requests in one cycle the last waits three cycles, which gives 19. An assertion in ``rfd_chroma_recon`` holds the loop to 20 cycles, counting only cycles in which the lane is held neither by its output credits nor by missing stream words. A tile then takes 1,024 chroma cycles and seven loops, 1,136 cycles, against the target of 1,170. The luma side takes 1,024 cycles a tile and runs up to three tiles ahead.
+
+5.2 Bandwidth
+-------------
+
+Four lanes at 1,136 cycles a tile put out 0.85 beats a cycle against the one beat a cycle of the pixel output. The stream buffer's single port carries each word twice, once written and once read, against 64 bits a cycle. The fabric carries 128 bits a cycle against the four lanes' demand. The worst compression at which a tile still takes 1,170 cycles is given, from the sustained workload at that compression, in the verification results.
+
+6. Floorplan
+============
+
+6.1 Outline
+-----------
+
+The block is a rectangle 1.4 times as wide as it is high, with a starting utilization of 52% counted over all levels. The outline is fixed at RTL freeze. From the plan's 50,000 placed cells (about 8,600 um2 with scan flops) and 4,600 um2 of SRAM, 52% gives a core of about 188 by 134 um. The quadrant and channel sizes are set from the measured areas of the first synthesis.
+
+6.2 Top
+-------
+
+The four lanes sit in the quadrants as R0 (north-west), MY (north-east), MX (south-west) and R180 (south-east), so that their pins always face the middle. A central column holds the intake and the header SRAM at its south end, the fit engine at mid-height and the pass-through stage in its north half. A band at mid-height carries the lane outputs east to the merge at the east edge, with the register port at its west end. The pin sides are given in the following table.
+
+===========  ==============================================================
+Edge         Ports
+===========  ==============================================================
+south        ``cmp_*``, ``disp_in_*``
+north        ``disp_out_*``
+east         ``pix_*``
+west         ``reg_*``, clocks, resets, ``scan_*``
+===========  ==============================================================
+
+The column carries the 544 pass-through wires, the payload and credit wires of the north lanes and their fit wires. In a 48 um column, M3, M5 and M7 give about 3,100 vertical tracks, of which about 1,800 remain after straps and the router's derating, against about 1,100 wires. The lanes' fit ports sit at the corners nearest the engine.
+
+6.3 Lane
+--------
+
+The lane's pins are on its east and south edges, with the fit ports at the south-east corner. The fakeram pins are on one edge on M4, so each SRAM lies flush with a lane edge with its pin edge facing its logic, and is never turned by 90 degrees.
+
+7. Clock tree, power and layers
+===============================
+
+Signals route on M1 to M7. Every clock net from a root to the last stage before the flops routes on M6 and M7, apart from pin access. The core_clk root is at the middle of the west edge, and its trunk runs to the centre and from there to the four lane clock pins and to the top's own sinks. The top's tree is balanced against each lane's insertion delay from the lane's timing view. The clock slew limit is 45 ps and the data slew limit 75 ps at every corner.
+
+The lane's grid has M1 and M2 rails and M5, M6 and M7 straps, with its supply pins on M7. The top's grid has the same lower layers in the channels and an M8 and M9 mesh fed from bumps at a 40 um pitch, each bump given to the IR analysis as source points over its pad footprint on M9. The static drop of 2% is split into 1.6% at the top and 0.4% in the lane. The SRAMs count 3 mW (256x64) and 2 mW (128x64) at full rate, and each lane counts at the top with the power of its own run.
+
+LVT is the main flavour. SLVT is allowed on at most 25% of cells.
+
+8. Scan
+=======
+
+Each lane has four chains. The top splits its own flops into 16 segments, and chain i runs from ``scan_in[i]`` through top segment i and, where lane i/4 exists, that lane's chain i mod 4, to ``scan_out[i]``. The top segment lengths are derived from ``LANES`` so that all 16 chains have equal length within one flop. A lockup latch sits at every change of clock tree along a chain, including each entry into a lane. Clock gates are ASAP7 ICG cells behind ``rfd_clock_gate``, with SE tied to ``scan_en``. The pass-through flops are on the chains, and no chain ends on a synchronizer's first stage.
