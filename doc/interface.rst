@@ -32,15 +32,22 @@ reg_clk        5.000 ns    10 ns       ``reg_*``
 
 Each clock has an active-low reset (``core_rst_n``, ``fabric_rst_n``, ``reg_rst_n``). Each reset input is synchronized by three flops into every domain that it clears or whose port it holds. Every flop of the block resets synchronously. The effect of each reset is given in the following table.
 
-==============  ===============================================================  ===================================
-Reset           Clears                                                           Ports held while active
-==============  ===============================================================  ===================================
-core_rst_n      decompression path on both clocks, configuration registers,      ``cmp_ready`` low, ``reg_ack`` low,
-                error counters, core side of the register handshake state         ``pix_valid`` low
-                except the pending access
-fabric_rst_n    decompression path on both clocks                                ``cmp_ready`` low, ``pix_valid`` low
-reg_rst_n       register handshake on both clocks                                ``reg_ack`` low
-==============  ===============================================================  ===================================
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - Reset
+     - Clears
+     - Ports held while active
+   * - core_rst_n
+     - decompression path on both clocks, configuration registers, error counters
+     - ``cmp_ready``, ``reg_ack`` and ``pix_valid`` low
+   * - fabric_rst_n
+     - decompression path on both clocks
+     - ``cmp_ready`` and ``pix_valid`` low
+   * - reg_rst_n
+     - register handshake on both clocks
+     - ``reg_ack`` low
 
 A core or fabric reset loses every tile in flight. The header-valid state of every slot is cleared, so the fabric must send a new header for each tile after either reset. Payload for a slot without a valid header is dropped (section 4.5). The pass-through stage has no reset, so no reset disturbs the display bus.
 
@@ -138,17 +145,19 @@ A write to ``LANE_ENABLE`` is held pending (``STATUS.enable_pending`` = 1) until
 4.5 Length enforcement and errors
 ---------------------------------
 
-Every substream is made exactly as long as its header states. Each case below is counted once in ``ERR_LENGTH`` or ``ERR_PROTOCOL``. Dropped beats count as read for ``cmp_space``.
+Every substream is made exactly as long as its header states. The cases that break the rules are listed in the following table. A length error is counted once for each substream, however many beats it adds or lacks. A protocol error is counted once for each dropped beat or header. A dropped payload beat has no other effect, even when it carries ``cmp_last``. Dropped beats count as read for ``cmp_space``.
 
-=====================================================  ===================================================  ==============
-Case                                                   Outcome                                              Counter
-=====================================================  ===================================================  ==============
-more beats than the header states                      beats past the length are dropped up to ``cmp_last``  ERR_LENGTH
-``cmp_last`` before the header's length                the missing words read as zero in the lane           ERR_LENGTH
-payload for a slot with no open substream of its kind   beat dropped                                         ERR_PROTOCOL
-header for a slot with an open substream                header dropped, slot unchanged                       ERR_PROTOCOL
-payload for a slot that is not the open one of its FIFO  beat dropped                                         ERR_PROTOCOL
-=====================================================  ===================================================  ==============
+=======================================================  ====================================================  ============
+Case                                                     Outcome                                               Counter
+=======================================================  ====================================================  ============
+more beats than the header states                        beats past the length are dropped up to ``cmp_last``  ERR_LENGTH
+``cmp_last`` before the header's length                  the missing words read as zero in the lane            ERR_LENGTH
+payload for a slot with no open substream of its kind    beat dropped                                          ERR_PROTOCOL
+header for a slot with either substream open             header dropped, slot unchanged                        ERR_PROTOCOL
+payload for a slot that is not the open one of its FIFO  beat dropped                                          ERR_PROTOCOL
+=======================================================  ====================================================  ============
+
+An overlong substream stays open until its ``cmp_last`` beat. A header with a length of zero still needs a ``cmp_last`` beat, which lies past the length and is therefore dropped and counted as a length error.
 
 A tile whose codes read past the end of its substream decodes the missing bits as zeros. A tile whose codes end early leaves the rest of its substream unread. Either way the next tile of the lane starts at its own first word, so a corrupt tile affects only its own samples.
 

@@ -26,13 +26,13 @@ The parameter ``LANES`` of ``rfd_top`` takes 3 or 4. It is set from the first sy
 
 The three clocks are mutually asynchronous. The SDC names each clock as its port. The clocks are listed in the following table.
 
-=============  ============  ============  ===============================================================
+=============  ============  =============  ===============================================================
 Clock          Period, func  Period, shift  Logic
-=============  ============  ============  ===============================================================
+=============  ============  =============  ===============================================================
 core_clk       0.943 ns      10 ns          lanes, header SRAM, fit engine, merge, register file
 fabric_clk     1.000 ns      10 ns          compressed input, write side of the intake FIFO, pass-through
 reg_clk        5.000 ns      10 ns          register port front end
-=============  ============  ============  ===============================================================
+=============  ============  =============  ===============================================================
 
 Every crossing between clocks is a synchronizer of three stages behind ``rfd_sync``, a Gray-coded count, or data that a synchronized request holds stable. Each crossing is bounded in the SDC by a maximum delay of one core period.
 
