@@ -1,0 +1,77 @@
+# ============================================================================
+# rfd_lane.sdc
+# Timing constraints of rfd_lane, modes func and shift
+# ============================================================================
+
+# Sign-off names the mode. The flow times the functional mode.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+} else {
+    set mode func
+}
+if {$mode ni {func shift}} {
+    error "rfd_lane.sdc: unknown mode $mode"
+}
+
+# ----------------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------------
+
+if {$mode eq "func"} {
+    set core_period 943
+} else {
+    set core_period 10000
+}
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold  10 [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+if {$mode eq "func"} {
+    # Scan enable is held low in functional operation
+    set_case_analysis 0 [get_ports scan_en]
+} else {
+    # Scan enable is held high while the chains shift
+    set_case_analysis 1 [get_ports scan_en]
+}
+
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Grade
+# ----------------------------------------------------------------------------
+
+# The flow reads a copy of this file elsewhere, so paths count from the
+# project's root: the flow's RFD_ROOT, or the folder that sign-off starts in.
+if {[info exists ::env(RFD_ROOT)]} {
+    set root $::env(RFD_ROOT)
+} else {
+    set root [pwd]
+}
+source [file join $root constraints grade.tcl]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# Every lane port is registered on both sides of the boundary. The top's side
+# carries the wire across a channel and gets 60% of the period. The lane's side
+# holds only a port buffer and a short wire to its register.
+source /opt/signoff/sdc.tcl
+
+set outside [at_mean_arrival core_clk]
+set budget  [expr {0.6 * $core_period}]
+set_input_delay  {*}$outside -max $budget [all_inputs -no_clocks]
+set_input_delay  {*}$outside -min 0       [all_inputs -no_clocks]
+set_output_delay {*}$outside -max $budget [all_outputs]
+set_output_delay {*}$outside -min 0       [all_outputs]

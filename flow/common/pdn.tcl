@@ -1,0 +1,71 @@
+# ============================================================================
+# pdn.tcl
+# Power grid of the lane and of the top
+# ============================================================================
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Standard cell grid
+# ----------------------------------------------------------------------------
+
+# The lane's supply pins are its M7 straps. The top's are on its M9 mesh,
+# which the bumps feed at a 40 um pitch.
+if {$::env(DESIGN_NAME) eq "rfd_lane"} {
+    define_pdn_grid -name core -voltage_domains CORE -pins M7
+} else {
+    define_pdn_grid -name core -voltage_domains CORE -pins M9
+}
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40  -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40  -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.80 -offset 1.000
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# pdngen's default cuts between M6 and M7 break the V6 spacing rule
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+
+if {$::env(DESIGN_NAME) eq "rfd_top"} {
+    add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 0.400 -pitch 20.00 -offset 4.000
+    add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 0.400 -pitch 20.00 -offset 4.000
+
+    add_pdn_connect -grid core -layers {M7 M8}
+
+    # pdngen's default cuts between M8 and M9 break the GDS wire rules
+    add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+}
+
+# ----------------------------------------------------------------------------
+# SRAMs
+# ----------------------------------------------------------------------------
+
+# The fakeram supply pins are M4 bars across the macro, reached from the M5
+# straps that pass over it.
+set sram_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match fakeram* $master] && $master ni $sram_masters} {
+        lappend sram_masters $master
+    }
+}
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid sram -layers {M4 M5}
+
+# ----------------------------------------------------------------------------
+# Lanes
+# ----------------------------------------------------------------------------
+
+# The lanes' M7 supply straps meet the top's M8 straps that cross them
+if {$::env(DESIGN_NAME) eq "rfd_top"} {
+    define_pdn_grid -name lane -voltage_domains CORE -macro -cells {rfd_lane} -halo {0 0 0 0}
+    add_pdn_connect -grid lane -layers {M7 M8}
+}

@@ -1,0 +1,50 @@
+# ============================================================================
+# place.tcl
+# Macro placement by master name into the floorplan's slots
+# ============================================================================
+
+source [file join [file dirname [info script]] floorplan.tcl]
+
+# ----------------------------------------------------------------------------
+# SRAMs
+# ----------------------------------------------------------------------------
+
+foreach {master x y orient} $sram_slots {
+    set inst [only_instance_of $master]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+}
+
+# ----------------------------------------------------------------------------
+# Lanes
+# ----------------------------------------------------------------------------
+
+if {$::env(DESIGN_NAME) eq "rfd_top"} {
+    set lanes [lsort -dictionary [lmap inst [instances_of rfd_lane] {$inst getName}]]
+    if {[llength $lanes] < 3 || [llength $lanes] > 4} {
+        error "expected three or four lanes, found [llength $lanes]"
+    }
+    for {set index 0} {$index < [llength $lanes]} {incr index} {
+        lassign [lrange $lane_slots [expr {3 * $index}] [expr {3 * $index + 2}]] x y orient
+        place_macro -macro_name [lindex $lanes $index] -location [list $x $y] -orientation $orient
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Check and report
+# ----------------------------------------------------------------------------
+
+# place_macro moves a macro onto the tracks, which must not push it past the
+# core's edge
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+            [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            error "[$inst getName] lies outside the core"
+        }
+        puts [format "macro %-40s %-18s %-4s %9.3f %9.3f %9.3f %9.3f %s" \
+            [$inst getName] [[$inst getMaster] getName] [$inst getOrient] \
+            [microns [$box xMin]] [microns [$box yMin]] \
+            [microns [$box xMax]] [microns [$box yMax]] [$inst getPlacementStatus]]
+    }
+}

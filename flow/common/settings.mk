@@ -1,0 +1,66 @@
+# ============================================================================
+# settings.mk
+# ORFS settings shared by the lane and the top
+# ============================================================================
+
+FLOW_COMMON := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT     := $(abspath $(FLOW_COMMON)/../..)
+
+export PLATFORM = asap7
+export RFD_ROOT = $(PROJECT)
+
+# ----------------------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------------------
+
+# The first flavour gives the flops and the clock buffers
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# Synthesis maps at the slow corner. Placement and repair see both corners.
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLOW_BLOCK_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(FAST_BLOCK_LIBS)
+
+export LAYER_PARASITICS_FILE = $(FLOW_COMMON)/setup.tcl
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# The SRAM models under rtl/sram are for simulation. Synthesis takes the
+# macros as black boxes from their Liberty views.
+export VERILOG_FILES           = $(sort $(wildcard $(PROJECT)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS              = -noabc
+export ADDER_MAP_FILE          =
+export ABC_CLOCK_PERIOD_IN_PS  = 943
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+export MACRO_PLACEMENT_TCL = $(FLOW_COMMON)/place.tcl
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+export PDN_TCL             = $(FLOW_COMMON)/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PRE_IO_PLACEMENT_TCL = $(FLOW_COMMON)/io.tcl
+export IO_PLACER_H          = M4
+export IO_PLACER_V          = M5
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The SDC is read again after the tree, under a name that outlives SDC_FILE
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_COMMON)/cts.tcl
+export RFD_SDC_FILE           = $(SDC_FILE)
+export HOLD_SLACK_MARGIN      = 15

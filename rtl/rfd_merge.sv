@@ -1,0 +1,222 @@
+// ============================================================================
+// rfd_merge.sv
+// Lane beat buffers and round-robin pixel output
+// ============================================================================
+
+module rfd_merge #(
+    parameter int LANES = 4
+) (
+    input  logic         core_clk,
+    input  logic         core_reset_n,
+    input  logic         scan_en,
+
+    input  logic [3:0]   out_valid,
+    input  logic [511:0] out_data,
+    input  logic [27:0]  out_tile,
+    input  logic [3:0]   out_chroma,
+    input  logic [3:0]   out_last,
+    output logic [3:0]   out_credit,
+
+    output logic         pix_valid,
+    input  logic         pix_ready,
+    output logic [127:0] pix_data,
+    output logic [6:0]   pix_tile,
+    output logic [1:0]   pix_lane,
+    output logic         pix_chroma,
+    output logic         pix_last,
+
+    output logic         tile_complete
+);
+
+    localparam int BEAT_BITS = 137;
+
+    typedef logic [BEAT_BITS-1:0] beat_t;
+
+    logic [3:0] request;
+    beat_t      head [4];
+    logic [1:0] last_lane;
+    logic [1:0] grant;
+    logic       granted;
+    beat_t      candidate;
+    logic       load;
+    logic       send;
+    logic [3:0] pop;
+    logic       transfer;
+    logic [3:0] completes;
+
+    // ------------------------------------------------------------------------
+    // Lane input registers and beat buffers
+    // ------------------------------------------------------------------------
+
+    // The input register takes the lane port on every edge, so that a lane
+    // output reaches a flop through wire alone. The lane holds two credits,
+    // so its two buffer entries never overflow.
+    for (genvar lane = 0; lane < 4; lane++) begin : lane_buffer
+        if (lane < LANES) begin : present
+            logic       input_valid;
+            beat_t      input_beat;
+            beat_t      entry [2];
+            logic       write_pointer;
+            logic       read_pointer;
+            logic [1:0] count;
+            logic       credit;
+
+            always_ff @(posedge core_clk) begin
+                if (!core_reset_n) begin
+                    input_valid <= 1'b0;
+                end else begin
+                    input_valid <= out_valid[lane];
+                end
+            end
+
+            always_ff @(posedge core_clk) begin
+                input_beat <= {out_last[lane], out_chroma[lane], out_tile[7 * lane +: 7], out_data[128 * lane +: 128]};
+            end
+
+            for (genvar slot = 0; slot < 2; slot++) begin : buffer_entry
+                logic  entry_clock;
+                beat_t stored;
+
+                rfd_clock_gate entry_gate (
+                    .clock       (core_clk),
+                    .enable      (input_valid && write_pointer == 1'(slot)),
+                    .scan_en     (scan_en),
+                    .gated_clock (entry_clock)
+                );
+
+                always_ff @(posedge entry_clock) begin
+                    stored <= input_beat;
+                end
+
+                assign entry[slot] = stored;
+            end
+
+            always_ff @(posedge core_clk) begin
+                if (!core_reset_n) begin
+                    write_pointer <= 1'b0;
+                    read_pointer  <= 1'b0;
+                    count         <= 2'd0;
+                    credit        <= 1'b0;
+                end else begin
+                    write_pointer <= write_pointer ^ input_valid;
+                    read_pointer  <= read_pointer ^ pop[lane];
+                    count         <= count + 2'(input_valid) - 2'(pop[lane]);
+                    credit        <= pop[lane];
+                    assert (!(input_valid && !pop[lane] && count == 2'd2))
+                        else $error("merge buffer of lane %0d overflows", lane);
+                end
+            end
+
+            assign request[lane]    = count != 2'd0;
+            assign head[lane]       = entry[read_pointer];
+            assign out_credit[lane] = credit;
+        end else begin : absent
+            logic absent_unused;
+
+            assign absent_unused    = ^{out_valid[lane], out_data[128 * lane +: 128], out_tile[7 * lane +: 7], out_chroma[lane], out_last[lane], pop[lane]};
+            assign request[lane]    = 1'b0;
+            assign head[lane]       = '0;
+            assign out_credit[lane] = 1'b0;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Round-robin choice
+    // ------------------------------------------------------------------------
+
+    always_comb begin
+        grant   = last_lane;
+        granted = 1'b0;
+        for (int step = 1; step <= 4; step++) begin
+            if (!granted && request[2'(int'(last_lane) + step)]) begin
+                grant   = 2'(int'(last_lane) + step);
+                granted = 1'b1;
+            end
+        end
+    end
+
+    assign candidate = head[grant];
+
+    // ------------------------------------------------------------------------
+    // Output register
+    // ------------------------------------------------------------------------
+
+    // pix_ready only decides whether the output register takes the next
+    // beat. The choice of that beat works from registers alone.
+    assign load     = !pix_valid || pix_ready;
+    assign send     = load && granted;
+    assign transfer = pix_valid && pix_ready;
+
+    always_comb begin
+        for (int lane = 0; lane < 4; lane++) begin
+            pop[lane] = send && grant == 2'(lane);
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (!core_reset_n) begin
+            pix_valid  <= 1'b0;
+            pix_tile   <= 7'd0;
+            pix_lane   <= 2'd0;
+            pix_chroma <= 1'b0;
+            pix_last   <= 1'b0;
+            last_lane  <= 2'(LANES - 1);
+        end else begin
+            if (load) begin
+                pix_valid <= granted;
+            end
+            if (send) begin
+                pix_tile   <= candidate[134:128];
+                pix_lane   <= grant;
+                pix_chroma <= candidate[135];
+                pix_last   <= candidate[136];
+                last_lane  <= grant;
+            end
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (send) begin
+            pix_data <= candidate[127:0];
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Completed tiles
+    // ------------------------------------------------------------------------
+
+    // A lane sends the luma and the chroma of its tiles in one tile order.
+    // The luma last beats sent less the chroma last beats sent therefore
+    // tell which of the two ends a tile.
+    for (genvar lane = 0; lane < 4; lane++) begin : tile_balance
+        if (lane < LANES) begin : present
+            logic       last_sent;
+            logic [2:0] balance;
+
+            assign last_sent = transfer && pix_last && pix_lane == 2'(lane);
+
+            always_ff @(posedge core_clk) begin
+                if (!core_reset_n) begin
+                    balance <= 3'd0;
+                end else if (last_sent) begin
+                    balance <= pix_chroma ? balance - 3'd1 : balance + 3'd1;
+                    assert (pix_chroma ? balance != 3'b100 : balance != 3'b011)
+                        else $error("merge tile balance of lane %0d out of range", lane);
+                end
+            end
+
+            assign completes[lane] = last_sent && (pix_chroma ? !balance[2] && balance != 3'd0 : balance[2]);
+        end else begin : absent
+            assign completes[lane] = 1'b0;
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (!core_reset_n) begin
+            tile_complete <= 1'b0;
+        end else begin
+            tile_complete <= completes != 4'd0;
+        end
+    end
+
+endmodule

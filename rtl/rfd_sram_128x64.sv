@@ -1,0 +1,24 @@
+// ============================================================================
+// rfd_sram_128x64.sv
+// Wrapper of the 128x64 single-port SRAM macro
+// ============================================================================
+
+module rfd_sram_128x64 (
+    input  logic        clock,
+    input  logic        enable,
+    input  logic        write,
+    input  logic [6:0]  address,
+    input  logic [63:0] write_data,
+    output logic [63:0] read_data
+);
+
+    fakeram7_128x64 memory (
+        .clk     (clock),
+        .ce_in   (enable),
+        .we_in   (write),
+        .addr_in (address),
+        .wd_in   (write_data),
+        .rd_out  (read_data)
+    );
+
+endmodule

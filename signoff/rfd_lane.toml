@@ -1,0 +1,54 @@
+# ============================================================================
+# rfd_lane.toml
+# Sign-off configuration of the lane partition
+# ============================================================================
+
+include = "signoff/rfd_lane.limits.toml"
+design  = "designs/rfd_lane.json"
+
+[files]
+synth = "build/flow/rfd_lane/results/asap7/rfd_lane/base/1_2_yosys.v"
+odb   = "build/flow/rfd_lane/results/asap7/rfd_lane/base/6_final.odb"
+gds   = "build/flow/rfd_lane/results/asap7/rfd_lane/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/rfd_lane.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rfd_lane.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["rtl/sram/fakeram7_128x64.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["rtl/sram/fakeram_256x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+
+[[fault]]
+patch = "tests/faults/fit_loop_longer.patch"
+fails = "bench"

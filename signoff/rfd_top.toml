@@ -1,0 +1,61 @@
+# ============================================================================
+# rfd_top.toml
+# Sign-off configuration of the top level
+# ============================================================================
+
+include  = "signoff/rfd_top.limits.toml"
+design   = "design.json"
+patience = 3
+
+[files]
+synth = "build/flow/rfd_top/results/asap7/rfd_top/base/1_2_yosys.v"
+odb   = "build/flow/rfd_top/results/asap7/rfd_top/base/6_final.odb"
+gds   = "build/flow/rfd_top/results/asap7/rfd_top/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/rfd_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rfd_top.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["rtl/sram/fakeram7_128x64.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["rtl/sram/fakeram_256x64.sv"]
+
+[[macro]]
+name = "rfd_lane"
+lef  = "build/views/rfd_lane.lef"
+gds  = "build/views/rfd_lane.gds"
+lib  = { slow = "build/views/rfd_lane_slow.lib", typical = "build/views/rfd_lane_typical.lib", fast = "build/views/rfd_lane_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+
+[[fault]]
+patch = "tests/faults/fit_loop_longer.patch"
+fails = "bench"
