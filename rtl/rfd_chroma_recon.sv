@@ -63,13 +63,14 @@ module rfd_chroma_recon (
     logic        seeds_pending;
     logic [6:0]  tag_pending;
 
-    assign push                  = chroma_residual_valid && chroma_residual_ready;
-    assign queue_count_next      = queue_count + 3'(push) - 3'(issue);
-    assign push_first            = push && chroma_residual_first;
-    assign head                  = queue_entry[queue_read_pointer];
+    assign push             = chroma_residual_valid && chroma_residual_ready;
+    assign queue_count_next = queue_count + 3'(push) - 3'(issue);
+    assign push_first       = push && chroma_residual_first;
+    assign head             = queue_entry[queue_read_pointer];
 
     for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : queue_slot
-        logic entry_clock;
+        logic        entry_clock;
+        logic [12:0] entry_bits;
 
         rfd_clock_gate entry_gate (
             .clock       (clock),
@@ -77,8 +78,6 @@ module rfd_chroma_recon (
             .scan_en     (scan_en),
             .gated_clock (entry_clock)
         );
-
-        logic [12:0] entry_bits;
 
         always_ff @(posedge entry_clock) begin
             entry_bits <= {chroma_residual_first, chroma_residual};
@@ -132,7 +131,8 @@ module rfd_chroma_recon (
     // Each row of eight averaged samples of a block is read as two words into
     // the next-row buffer, one row ahead of reconstruction. Word addresses
     // step by 5 down a block, back 34 to the next block of a band, and on by
-    // 2 to the next band or tile slot.
+    // 2 to the next band or tile slot. The last row of slot 2 starts at word
+    // 238, so the step from it wraps to word 0.
 
     typedef enum logic [1:0] {
         FETCH_LOW,
@@ -797,6 +797,7 @@ module rfd_chroma_recon (
         end
     end
 
+    // loop_count leaves out the first sample's own cycle
     always_ff @(posedge clock) begin
         if (reset_n && loop_end) begin
             assert (loop_count < 5'(LOOP_LIMIT))

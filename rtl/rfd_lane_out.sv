@@ -41,6 +41,11 @@ module rfd_lane_out (
     // the ending unit's low bits above the seven units received before it.
     // Only the top 124 bits of those seven units are ever used.
 
+    // The kit's flops have only an inverted output, so the unit registers
+    // store the complement at every shift, and the units that have been
+    // shifted an odd number of times are inverted back when a beat is taken.
+    localparam logic [123:0] UNIT_POLARITY = {{20{1'b1}}, 20'd0, {20{1'b1}}, 20'd0, {20{1'b1}}, 20'd0, 4'hF};
+
     function automatic logic beat_end(input logic [4:0] unit_index);
         case (unit_index)
             5'd6,
@@ -111,11 +116,11 @@ module rfd_lane_out (
     );
 
     always_ff @(posedge luma_clock) begin
-        luma_units <= {luma_pair, luma_units[123:20]};
+        luma_units <= ~{luma_pair, luma_units[123:20]};
     end
 
     always_ff @(posedge chroma_clock) begin
-        chroma_units <= {chroma_pair, chroma_units[123:20]};
+        chroma_units <= ~{chroma_pair, chroma_units[123:20]};
     end
 
     // The ready outputs reach both reconstruction units' issue logic, so the
@@ -165,7 +170,6 @@ module rfd_lane_out (
     //   134:128  tile slot
     //   127:0    samples
 
-    // A full FIFO has room again in any cycle with a credit, since it sends
     assign send            = (fifo_count != 3'd0) && (credits != 2'd0);
     assign push            = luma_push || chroma_push;
     assign fifo_count_next = fifo_count + 3'(push) - 3'(send);
@@ -176,20 +180,21 @@ module rfd_lane_out (
             push_entry = {chroma_beat_index == 7'(CHROMA_BEATS - 1),
                           1'b1,
                           chroma_tag,
-                          beat_bits(chroma_unit_index, chroma_pair, chroma_units)};
+                          beat_bits(chroma_unit_index, chroma_pair, chroma_units ^ UNIT_POLARITY)};
         end
         else begin
             push_entry = {luma_beat_index == 8'(LUMA_BEATS - 1),
                           1'b0,
                           luma_tag,
-                          beat_bits(luma_unit_index, luma_pair, luma_units)};
+                          beat_bits(luma_unit_index, luma_pair, luma_units ^ UNIT_POLARITY)};
         end
     end
 
     assign head_entry = fifo_entry[read_pointer];
 
     for (genvar entry = 0; entry < FIFO_DEPTH; entry++) begin : fifo_slot
-        logic entry_clock;
+        logic                  entry_clock;
+        logic [ENTRY_BITS-1:0] entry_bits;
 
         rfd_clock_gate entry_gate (
             .clock       (clock),
@@ -197,8 +202,6 @@ module rfd_lane_out (
             .scan_en     (scan_en),
             .gated_clock (entry_clock)
         );
-
-        logic [ENTRY_BITS-1:0] entry_bits;
 
         always_ff @(posedge entry_clock) begin
             entry_bits <= push_entry;
@@ -222,6 +225,7 @@ module rfd_lane_out (
                 read_pointer <= read_pointer + 2'd1;
             end
             fifo_count <= fifo_count_next;
+            // A full FIFO has room in any cycle with a credit, since it sends
             fifo_space <= (fifo_count_next != 3'(FIFO_DEPTH)) || (credits_next != 2'd0);
         end
     end
@@ -241,7 +245,10 @@ module rfd_lane_out (
         end
     end
 
-    logic send_clock;
+    // The output register holds the complement, so each port is the flop's
+    // inverted output with no inverter between.
+    logic                  send_clock;
+    logic [ENTRY_BITS-1:0] out_complement;
 
     rfd_clock_gate send_gate (
         .clock       (clock),
@@ -251,10 +258,9 @@ module rfd_lane_out (
     );
 
     always_ff @(posedge send_clock) begin
-        out_last   <= head_entry[136];
-        out_chroma <= head_entry[135];
-        out_tile   <= head_entry[134:128];
-        out_data   <= head_entry[127:0];
+        out_complement <= ~head_entry;
     end
+
+    assign {out_last, out_chroma, out_tile, out_data} = ~out_complement;
 
 endmodule

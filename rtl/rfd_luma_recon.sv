@@ -36,9 +36,9 @@ module rfd_luma_recon (
     // ------------------------------------------------------------------------
 
     // Two entries with ready driven by a flop, so the decoder never sees the
-    // output handshake or the queue count through this unit. The oldest entry is always in the
-    // head register, and the sum of the pair's residuals is formed on entry,
-    // to keep both off the row 0 path.
+    // output handshake or the queue count through this unit. The oldest entry
+    // is always in the head register, and the sum of the pair's residuals is
+    // formed on entry, to keep both off the row 0 path.
 
     // Entry fields
     //   44     first pair of the tile
@@ -59,16 +59,16 @@ module rfd_luma_recon (
     logic        head_clock;
     logic        tail_clock;
 
-    assign push                = luma_residual_valid && luma_residual_ready;
-    assign queue_count_next    = queue_count + 2'(push) - 2'(take_pair);
-    assign incoming            = {luma_residual_first,
-                                  luma_residual_tag,
-                                  13'(signed'(luma_residual_odd)) + 13'(signed'(luma_residual_even)),
-                                  luma_residual_odd,
-                                  luma_residual_even};
-    assign head_load           = (take_pair && (queue_count == 2'd2))
-                                 || (push && ((queue_count == 2'd0) || take_pair));
-    assign tail_load           = push && (queue_count != 2'd0) && !(take_pair && (queue_count == 2'd1));
+    assign push             = luma_residual_valid && luma_residual_ready;
+    assign queue_count_next = queue_count + 2'(push) - 2'(take_pair);
+    assign incoming         = {luma_residual_first,
+                               luma_residual_tag,
+                               13'(signed'(luma_residual_odd)) + 13'(signed'(luma_residual_even)),
+                               luma_residual_odd,
+                               luma_residual_even};
+    assign head_load        = (take_pair && (queue_count == 2'd2))
+                              || (push && ((queue_count == 2'd0) || take_pair));
+    assign tail_load        = push && (queue_count != 2'd0) && !(take_pair && (queue_count == 2'd1));
 
     rfd_clock_gate head_gate (
         .clock       (clock),
@@ -226,9 +226,11 @@ module rfd_luma_recon (
     );
 
     // The row above is a shift register of 32 pairs, so its oldest pair is
-    // always the one above the pair being reconstructed.
+    // always the one above the pair being reconstructed. Every shift stores
+    // the complement, because the kit's flops have only an inverted output,
+    // and a pair is read after exactly 32 shifts, back in true polarity.
     always_ff @(posedge pair_clock) begin
-        row_above        <= {sample_odd, sample_even, row_above[639:20]};
+        row_above        <= ~{sample_odd, sample_even, row_above[639:20]};
         pair_samples     <= {sample_odd, sample_even};
         pair_tag         <= head[43:37];
         pair_row_odd     <= pair_index[5];

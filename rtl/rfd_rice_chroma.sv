@@ -136,7 +136,7 @@ module rfd_rice_chroma (
     // Word window
     // ------------------------------------------------------------------------
 
-    logic [63:0]  slot [3];
+    logic [63:0]  slot [2];
     logic [1:0]   slot_count;
     logic [63:0]  position;
     logic [8:0]   k_cb;
@@ -149,26 +149,26 @@ module rfd_rice_chroma (
     logic         advance;
     logic         take;
 
+    // A code ends at most 27 bits after a position below 64, so after an
+    // advance the next code still fits in the first word while the second
+    // one is fetched. Two slots are then enough.
     assign window            = {slot[1], slot[0]};
-    assign chroma_word_ready = (slot_count != 2'd3);
+    assign chroma_word_ready = !slot_count[1];
     assign take              = chroma_word_valid && chroma_word_ready && !chroma_tile_done;
     assign decodable         = slot_count[1] || (slot_count[0] && (position[ONE_WORD_LIMIT:0] != '0));
     assign k_code            = code_count[0] ? k_cr : k_cb;
 
     // The advance arrives late, so it picks between two ready next states
-    logic [63:0] slot_kept    [3];
-    logic [63:0] slot_shifted [2];
+    logic [63:0] slot_kept [2];
+    logic [63:0] slot_shifted;
 
-    assign slot_kept[0]    = (take && (slot_count == 2'd0)) ? chroma_word : slot[0];
-    assign slot_kept[1]    = (take && (slot_count == 2'd1)) ? chroma_word : slot[1];
-    assign slot_kept[2]    = (take && (slot_count == 2'd2)) ? chroma_word : slot[2];
-    assign slot_shifted[0] = (take && (slot_count == 2'd1)) ? chroma_word : slot[1];
-    assign slot_shifted[1] = (take && (slot_count == 2'd2)) ? chroma_word : slot[2];
+    assign slot_kept[0] = (take && (slot_count == 2'd0)) ? chroma_word : slot[0];
+    assign slot_kept[1] = (take && (slot_count == 2'd1)) ? chroma_word : slot[1];
+    assign slot_shifted = (take && (slot_count == 2'd1)) ? chroma_word : slot[1];
 
     always_ff @(posedge clock) begin
-        slot[0] <= advance ? slot_shifted[0] : slot_kept[0];
-        slot[1] <= advance ? slot_shifted[1] : slot_kept[1];
-        slot[2] <= slot_kept[2];
+        slot[0] <= advance ? slot_shifted : slot_kept[0];
+        slot[1] <= slot_kept[1];
     end
 
     // ------------------------------------------------------------------------

@@ -249,8 +249,8 @@ module rfd_rice_luma (
         assign crossing[j] = (reach & k_odd) != '0;
     end
 
-    // The same test moved back to the first code's stop and escape start, so
-    // that the first shift by k is not on the advance path
+    // The same test is moved back to the first code's stop and escape start,
+    // so that the first shift by k is not on the advance path.
     logic [127:0] second_crossing;
     logic [127:0] stop_crossing;
     logic [127:0] escape_crossing;
@@ -273,8 +273,6 @@ module rfd_rice_luma (
 
     logic         stage_valid;
     logic         stage_free;
-    logic         middle_valid;
-    logic         middle_free;
     logic         output_free;
     logic [127:0] first_start;
     logic [127:0] second_start;
@@ -291,8 +289,7 @@ module rfd_rice_luma (
     logic         odd_shrink;
 
     assign output_free    = !luma_residual_valid || luma_residual_ready;
-    assign middle_free    = !middle_valid || output_free;
-    assign stage_free     = !stage_valid || middle_free;
+    assign stage_free     = !stage_valid || output_free;
     assign decode         = decodable && stage_free;
     assign luma_tile_done = decode && (pair_count == LAST_PAIR);
     assign first_start    = {64'd0, position};
@@ -320,8 +317,8 @@ module rfd_rice_luma (
         end
         else begin
             slot_count <= slot_count - 2'(advance) + 2'(take);
-            k_even <= next_k(k_even, decode && even_grow, decode && even_shrink);
-            k_odd  <= next_k(k_odd, decode && odd_grow, decode && odd_shrink);
+            k_even     <= next_k(k_even, decode && even_grow, decode && even_shrink);
+            k_odd      <= next_k(k_odd, decode && odd_grow, decode && odd_shrink);
             if (decode) begin
                 position   <= pair_end[63:0] | pair_end[127:64];
                 pair_count <= pair_count + 10'd1;
@@ -342,19 +339,17 @@ module rfd_rice_luma (
     // Code fields
     // ------------------------------------------------------------------------
 
-    // The bits of both codes are kept from the decode cycle. The second code
-    // is aligned a cycle later and its residual formed a cycle after that,
-    // away from the position loop.
+    // The bits of both codes are kept from the decode cycle, and both
+    // residuals are formed a cycle later, away from the position loop.
 
     logic [PAIR_BITS-1:0] stage_bits;
-    logic [5:0]           stage_position;
-    logic [6:0]           stage_second;
+    logic [4:0]           stage_first_length;
     logic [3:0]           stage_k_even;
     logic [3:0]           stage_k_odd;
     logic                 stage_first;
     logic [6:0]           stage_tag;
-    logic [4:0]           first_length;
     logic [6:0]           first_index;
+    logic [26:0]          odd_code;
 
     assign first_index = encode(first_start);
 
@@ -369,42 +364,16 @@ module rfd_rice_luma (
 
     always_ff @(posedge clock) begin
         if (decode) begin
-            stage_bits     <= window[first_index +: PAIR_BITS];
-            stage_position <= first_index[5:0];
-            stage_second   <= encode(second_start);
-            stage_k_even   <= k_value(k_even);
-            stage_k_odd    <= k_value(k_odd);
-            stage_first    <= (pair_count == 10'd0);
-            stage_tag      <= luma_tile_tag;
+            stage_bits         <= window[first_index +: PAIR_BITS];
+            stage_first_length <= 5'(encode(second_start) - first_index);
+            stage_k_even       <= k_value(k_even);
+            stage_k_odd        <= k_value(k_odd);
+            stage_first        <= (pair_count == 10'd0);
+            stage_tag          <= luma_tile_tag;
         end
     end
 
-    assign first_length = 5'(stage_second - 7'(stage_position));
-
-    logic [11:0] middle_even;
-    logic [26:0] middle_odd_code;
-    logic [3:0]  middle_k_odd;
-    logic        middle_first;
-    logic [6:0]  middle_tag;
-
-    always_ff @(posedge clock) begin
-        if (!reset_n) begin
-            middle_valid <= 1'b0;
-        end
-        else if (middle_free) begin
-            middle_valid <= stage_valid;
-        end
-    end
-
-    always_ff @(posedge clock) begin
-        if (stage_valid && middle_free) begin
-            middle_even     <= code_residual(stage_bits[26:0], stage_k_even);
-            middle_odd_code <= 27'(stage_bits >> first_length);
-            middle_k_odd    <= stage_k_odd;
-            middle_first    <= stage_first;
-            middle_tag      <= stage_tag;
-        end
-    end
+    assign odd_code = 27'(stage_bits >> stage_first_length);
 
     // ------------------------------------------------------------------------
     // Residual pair output
@@ -415,16 +384,16 @@ module rfd_rice_luma (
             luma_residual_valid <= 1'b0;
         end
         else if (output_free) begin
-            luma_residual_valid <= middle_valid;
+            luma_residual_valid <= stage_valid;
         end
     end
 
     always_ff @(posedge clock) begin
-        if (middle_valid && output_free) begin
-            luma_residual_even  <= middle_even;
-            luma_residual_odd   <= code_residual(middle_odd_code, middle_k_odd);
-            luma_residual_first <= middle_first;
-            luma_residual_tag   <= middle_tag;
+        if (stage_valid && output_free) begin
+            luma_residual_even  <= code_residual(stage_bits[26:0], stage_k_even);
+            luma_residual_odd   <= code_residual(odd_code, stage_k_odd);
+            luma_residual_first <= stage_first;
+            luma_residual_tag   <= stage_tag;
         end
     end
 

@@ -39,7 +39,6 @@ module rfd_stream_buffer (
     localparam int         LUMA       = 0;
     localparam int         CHROMA     = 1;
     localparam int         RECORDS    = 8;
-    localparam int         PREFETCH   = 2;
 
     // ------------------------------------------------------------------------
     // Per-FIFO signals, luma at index 0 and chroma at index 1
@@ -133,54 +132,46 @@ module rfd_stream_buffer (
     // Write buffer and arbitration
     // ------------------------------------------------------------------------
 
-    // A refill takes the port only while fewer than two words wait, and at
-    // most one word arrives a cycle, so two entries never overflow. Chroma
-    // refills go first, since chroma sets the tile time and luma runs ahead.
+    // A word is written in the cycle it arrives when no refill asks for the
+    // port. A refill takes the port only while no word waits, and at most one
+    // word arrives a cycle, so one waiting word is enough. Chroma refills go
+    // first, since chroma sets the tile time and luma runs ahead.
 
-    logic [71:0] write_entry [2];
-    logic [1:0]  write_count;
-    logic        write_read;
-    logic        write_tail;
+    logic [71:0] write_entry;
+    logic        write_waiting;
     logic        write_push;
+    logic        write_direct;
+    logic        refill_asked;
 
-    assign write_push  = keep[LUMA] || keep[CHROMA];
-    assign write_head  = write_entry[write_read];
-    assign write_grant = (write_count == 2'd2)
-                      || ((write_count != 2'd0) && !refill_request[LUMA] && !refill_request[CHROMA]);
+    assign write_push   = keep[LUMA] || keep[CHROMA];
+    assign refill_asked = refill_request[LUMA] || refill_request[CHROMA];
+    assign write_direct = !write_waiting && write_push && !refill_asked;
+    assign write_grant  = write_waiting || write_direct;
+    assign write_head   = write_waiting ? write_entry
+                                        : {stream_chroma,
+                                           stream_chroma ? write_address[CHROMA] : write_address[LUMA],
+                                           stream_data};
 
-    assign refill_grant[CHROMA] = !write_grant && refill_request[CHROMA];
-    assign refill_grant[LUMA]   = !write_grant && refill_request[LUMA] && !refill_grant[CHROMA];
+    assign refill_grant[CHROMA] = !write_waiting && refill_request[CHROMA];
+    assign refill_grant[LUMA]   = !write_waiting && refill_request[LUMA] && !refill_request[CHROMA];
     assign commit[LUMA]         = write_grant && !write_head[71];
     assign commit[CHROMA]       = write_grant && write_head[71];
 
     always_ff @(posedge clock) begin
-        if (write_push) begin
-            write_entry[write_tail] <= {stream_chroma,
-                                        stream_chroma ? write_address[CHROMA] : write_address[LUMA],
-                                        stream_data};
+        if (write_push && !write_direct) begin
+            write_entry <= {stream_chroma,
+                            stream_chroma ? write_address[CHROMA] : write_address[LUMA],
+                            stream_data};
         end
     end
 
     always_ff @(posedge clock) begin
         if (!reset_n) begin
-            write_count <= '0;
-            write_read  <= 1'b0;
-            write_tail  <= 1'b0;
+            write_waiting <= 1'b0;
         end
         else begin
-            write_count <= write_count + 2'(write_push) - 2'(write_grant);
-            if (write_grant) begin
-                write_read <= !write_read;
-            end
-            if (write_push) begin
-                write_tail <= !write_tail;
-            end
+            write_waiting <= write_push && !write_direct;
         end
-    end
-
-    always_ff @(posedge clock) begin
-        assert (!(write_push && (write_count == 2'd2) && !write_grant))
-            else $error("stream write buffer overflow");
     end
 
     // ------------------------------------------------------------------------
@@ -203,13 +194,15 @@ module rfd_stream_buffer (
 
     // Pointers carry a phase bit above the SRAM address, so a full FIFO and
     // an empty one differ. Records hold the tile slot and the end pointer.
-    // The prefetch holds words of the head record and, once that record has
-    // been read to its end, words of the record after it.
+    // The prefetch word belongs to the head record or, once that record has
+    // been read to its end, to the record after it. A read is issued only
+    // while no read is pending and the prefetch is empty or being taken, so
+    // one entry holds every read and the refill runs at a word in two cycles.
 
     for (genvar f = 0; f < 2; f++) begin : fifo
-        localparam logic [6:0] BASE        = (f == LUMA) ? 7'd0 : 7'd80;
-        localparam logic [6:0] LAST        = (f == LUMA) ? 7'd79 : 7'd127;
-        localparam logic [6:0] SIZE        = (f == LUMA) ? 7'd80 : 7'd48;
+        localparam logic [6:0] BASE = (f == LUMA) ? 7'd0 : 7'd80;
+        localparam logic [6:0] LAST = (f == LUMA) ? 7'd79 : 7'd127;
+        localparam logic [6:0] SIZE = (f == LUMA) ? 7'd80 : 7'd48;
 
         function automatic logic [7:0] next_pointer(input logic [7:0] pointer);
             logic [7:0] result;
@@ -239,15 +232,14 @@ module rfd_stream_buffer (
         logic [3:0]            record_count;
         logic                  tail_open;
         logic                  discard;
-        logic [7:0]            alloc_pointer;
+        logic [7:0]            fill_pointer;
         logic [7:0]            commit_pointer;
         logic [7:0]            fetch_pointer;
         logic                  fetch_ahead;
-        logic [63:0]           entry [PREFETCH];
-        logic                  entry_read;
-        logic                  entry_write;
-        logic [1:0]            stored_head;
-        logic [1:0]            stored_next;
+        logic [63:0]           entry;
+        logic                  entry_full;
+        logic                  entry_ahead;
+        logic                  stored_head;
 
         logic                  head_present;
         logic                  head_open;
@@ -296,7 +288,8 @@ module rfd_stream_buffer (
         assign committed      = (commit_pointer[7] == fetch_pointer[7]) ? (commit_pointer[6:0] > fetch_pointer[6:0])
                                                                         : (commit_pointer[6:0] <= fetch_pointer[6:0]);
         assign pending_here   = read_pending && (read_chroma == 1'(f));
-        assign room           = (3'(stored_head) + 3'(stored_next) + 3'(pending_here)) < 3'(PREFETCH);
+        assign stored_head    = entry_full && !entry_ahead;
+        assign room           = !pending_here && (!entry_full || pop);
 
         assign refill_request[f] = fetch_present && !fetch_finished && committed && room;
         assign refill_address[f] = fetch_pointer[6:0];
@@ -305,12 +298,12 @@ module rfd_stream_buffer (
 
         // Words to the decoder, zero past the head record's end
         assign zero_words    = head_closed && (fetch_ahead || (fetch_pointer == head_end))
-                            && (stored_head == 2'd0) && !(pending_here && !read_ahead);
+                            && !stored_head && !(pending_here && !read_ahead);
         assign tile_valid[f] = head_present && !discard;
         assign tile_tag[f]   = record_slot[head];
-        assign word_valid[f] = tile_valid[f] && ((stored_head != 2'd0) || zero_words);
-        assign word[f]       = (stored_head != 2'd0) ? entry[entry_read] : '0;
-        assign pop           = word_ready[f] && (stored_head != 2'd0);
+        assign word_valid[f] = tile_valid[f] && (stored_head || zero_words);
+        assign word[f]       = stored_head ? entry : '0;
+        assign pop           = word_ready[f] && stored_head;
         assign land          = pending_here;
         assign land_keep     = land && !(tile_done[f] && !read_ahead);
 
@@ -320,11 +313,11 @@ module rfd_stream_buffer (
         assign open_done   = tile_done[f] && head_open && !arrive_end;
         assign free_record = end_now || (discard && arrive_end);
         assign skip        = tile_done[f] && !fetch_ahead;
-        assign skip_target = head_closed ? head_end : alloc_pointer;
+        assign skip_target = head_closed ? head_end : fill_pointer;
         assign drop        = arrive_data && (discard || open_done);
         assign keep[f]     = arrive_data && !drop;
 
-        assign write_address[f] = alloc_pointer[6:0];
+        assign write_address[f] = fill_pointer[6:0];
         assign head_record[f]   = head;
         assign tail_record[f]   = tail;
 
@@ -338,13 +331,13 @@ module rfd_stream_buffer (
                 record_slot[tail] <= stream_data[6:0];
             end
             if (arrive_end) begin
-                record_end[tail - 3'd1] <= alloc_pointer;
+                record_end[tail - 3'd1] <= fill_pointer;
             end
         end
 
         always_ff @(posedge clock) begin
             if (land_keep) begin
-                entry[entry_write] <= read_data;
+                entry <= read_data;
             end
         end
 
@@ -355,14 +348,12 @@ module rfd_stream_buffer (
                 record_count   <= '0;
                 tail_open      <= 1'b0;
                 discard        <= 1'b0;
-                alloc_pointer  <= {1'b0, BASE};
+                fill_pointer   <= {1'b0, BASE};
                 commit_pointer <= {1'b0, BASE};
                 fetch_pointer  <= {1'b0, BASE};
                 fetch_ahead    <= 1'b0;
-                entry_read     <= '0;
-                entry_write    <= '0;
-                stored_head    <= '0;
-                stored_next    <= '0;
+                entry_full     <= 1'b0;
+                entry_ahead    <= 1'b0;
             end
             else begin
                 if (arrive_start) begin
@@ -385,7 +376,7 @@ module rfd_stream_buffer (
                 end
 
                 if (keep[f]) begin
-                    alloc_pointer <= next_pointer(alloc_pointer);
+                    fill_pointer <= next_pointer(fill_pointer);
                 end
                 if (commit[f]) begin
                     commit_pointer <= next_pointer(commit_pointer);
@@ -406,31 +397,32 @@ module rfd_stream_buffer (
                 end
 
                 if (land_keep) begin
-                    entry_write <= !entry_write;
+                    entry_full  <= 1'b1;
+                    entry_ahead <= read_ahead && !tile_done[f];
                 end
-
-                if (tile_done[f]) begin
-                    entry_read  <= entry_read ^ stored_head[0];
-                    stored_head <= stored_next + 2'(land_keep);
-                    stored_next <= '0;
+                else if (tile_done[f]) begin
+                    entry_full  <= entry_full && entry_ahead;
+                    entry_ahead <= 1'b0;
                 end
-                else begin
-                    entry_read  <= entry_read ^ pop;
-                    stored_head <= stored_head - 2'(pop) + 2'(land && !read_ahead);
-                    stored_next <= stored_next + 2'(land && read_ahead);
+                else if (pop) begin
+                    entry_full <= 1'b0;
                 end
             end
         end
 
         always_ff @(posedge clock) begin
-            assert (!(arrive_start && ((record_count == 4'(RECORDS)) || tail_open)))
-                else $error("stream start marker with no free record or an open one");
-            assert (!((arrive_data || arrive_end) && !tail_open))
-                else $error("stream word or end marker outside a record");
-            assert (!(keep[f] && (distance(alloc_pointer, fetch_pointer) == SIZE)))
-                else $error("stream word written into a full FIFO");
-            assert (!(tile_done[f] && !tile_valid[f]))
-                else $error("tile done with no head record");
+            if (reset_n) begin
+                assert (!(arrive_start && ((record_count == 4'(RECORDS)) || tail_open)))
+                    else $error("stream start marker with no free record or an open one");
+                assert (!((arrive_data || arrive_end) && !tail_open))
+                    else $error("stream word or end marker outside a record");
+                assert (!(keep[f] && (distance(fill_pointer, fetch_pointer) == SIZE)))
+                    else $error("stream word written into a full FIFO");
+                assert (!(tile_done[f] && !tile_valid[f]))
+                    else $error("tile done with no head record");
+                assert (!(land && entry_full))
+                    else $error("stream prefetch overrun");
+            end
         end
     end
 
