@@ -43,13 +43,14 @@ module rfd_intake #(
     // Clock crossing
     // ------------------------------------------------------------------------
 
-    // The two path resets start and end a few cycles apart. If a side cleared
-    // its Gray counts while the other side still ran, the other side would
-    // sync a jump of many bits and could read a false FIFO entry or send a
-    // false error pulse. Each side therefore stops at its own reset, clears
-    // only once it sees the other side stopped too, and runs again only once
-    // it sees the other side active. This relies on the minimum reset length,
-    // which keeps each side stopped far longer than a synchronizer delay.
+    // Both path resets come from both reset inputs, but through different
+    // synchronizers, so one side can clear its Gray counts a few cycles before
+    // the other side stops. The running side would then sync a jump of many
+    // bits and could take a stale FIFO entry or send a false error pulse.
+    // Each side therefore stops at its own reset, clears only once it sees
+    // the other side stopped too, and runs again only once it sees the other
+    // side active. This relies on the minimum reset length, which keeps each
+    // side stopped far longer than a synchronizer delay.
 
     logic         fabric_active;
     logic         core_active;

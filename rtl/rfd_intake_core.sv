@@ -288,7 +288,9 @@ module rfd_intake_core #(
     logic       returned_record [FIFOS];
     logic [7:0] freed_pending [FIFOS];
     logic [6:0] freed_beats [FIFOS];
+    logic [6:0] freed_beats_code [FIFOS];
     logic [4:0] freed_records [FIFOS];
+    logic [4:0] freed_records_code [FIFOS];
 
     generate
         for (genvar fifo = 0; fifo < FIFOS; fifo++) begin : credit
@@ -357,20 +359,20 @@ module rfd_intake_core #(
 
             always_ff @(posedge core_clk) begin
                 if (clear) begin
-                    freed_pending[fifo]               <= '0;
-                    freed_beats[fifo]                 <= '0;
-                    freed_beats_gray[7 * fifo +: 7]   <= '0;
-                    freed_records[fifo]               <= '0;
-                    freed_records_gray[5 * fifo +: 5] <= '0;
+                    freed_pending[fifo]      <= '0;
+                    freed_beats[fifo]        <= '0;
+                    freed_beats_code[fifo]   <= '0;
+                    freed_records[fifo]      <= '0;
+                    freed_records_code[fifo] <= '0;
                 end else if (run) begin
                     freed_pending[fifo] <= beat_drop && selected ? pending_dropped : pending_kept;
                     if (step) begin
-                        freed_beats[fifo]               <= freed_beats_next;
-                        freed_beats_gray[7 * fifo +: 7] <= 7'(binary_to_gray({1'b0, freed_beats_next}));
+                        freed_beats[fifo]      <= freed_beats_next;
+                        freed_beats_code[fifo] <= 7'(binary_to_gray({1'b0, freed_beats_next}));
                     end
                     if (returned_record[fifo]) begin
-                        freed_records[fifo]               <= freed_records_next;
-                        freed_records_gray[5 * fifo +: 5] <= 5'(binary_to_gray({3'd0, freed_records_next}));
+                        freed_records[fifo]      <= freed_records_next;
+                        freed_records_code[fifo] <= 5'(binary_to_gray({3'd0, freed_records_next}));
                     end
                 end
             end
@@ -404,11 +406,16 @@ module rfd_intake_core #(
             end
         end
 
-        for (genvar fifo = FIFOS; fifo < 8; fifo++) begin : absent
-            assign freed_beats_gray[7 * fifo +: 7]   = '0;
-            assign freed_records_gray[5 * fifo +: 5] = '0;
-        end
     endgenerate
+
+    always_comb begin
+        freed_beats_gray   = '0;
+        freed_records_gray = '0;
+        for (int fifo = 0; fifo < FIFOS; fifo++) begin
+            freed_beats_gray[7 * fifo +: 7]   = freed_beats_code[fifo];
+            freed_records_gray[5 * fifo +: 5] = freed_records_code[fifo];
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Lane streams
@@ -419,6 +426,10 @@ module rfd_intake_core #(
 
     logic [63:0] hold_data [LANES];
     logic        hold_chroma [LANES];
+    logic        lane_valid [LANES];
+    logic        lane_chroma [LANES];
+    logic [1:0]  lane_kind [LANES];
+    logic [63:0] lane_data [LANES];
 
     generate
         for (genvar lane = 0; lane < LANES; lane++) begin : lane_stream
@@ -454,21 +465,21 @@ module rfd_intake_core #(
             end
 
             always_ff @(posedge core_clk) begin
-                stream_valid[lane] <= run && (dispatch || hold_valid[lane] || end_pending[lane]);
+                lane_valid[lane] <= run && (dispatch || hold_valid[lane] || end_pending[lane]);
                 if (dispatch) begin
-                    stream_kind[2 * lane +: 2] <= start_mark ? KIND_START : (beat_send ? KIND_DATA : KIND_END);
+                    lane_kind[lane] <= start_mark ? KIND_START : (beat_send ? KIND_DATA : KIND_END);
                 end else begin
-                    stream_kind[2 * lane +: 2] <= hold_valid[lane] ? KIND_DATA : KIND_END;
+                    lane_kind[lane] <= hold_valid[lane] ? KIND_DATA : KIND_END;
                 end
                 if (hold_valid[lane] || end_pending[lane]) begin
-                    stream_chroma[lane] <= hold_chroma[lane];
+                    lane_chroma[lane] <= hold_chroma[lane];
                 end else if (targeted) begin
-                    stream_chroma[lane] <= front_chroma;
+                    lane_chroma[lane] <= front_chroma;
                 end
                 if (hold_valid[lane]) begin
-                    stream_data[64 * lane +: 64] <= hold_data[lane];
+                    lane_data[lane] <= hold_data[lane];
                 end else if (targeted) begin
-                    stream_data[64 * lane +: 64] <= start_state == START_MARK ? start_record : front_data[63:0];
+                    lane_data[lane] <= start_state == START_MARK ? start_record : front_data[63:0];
                 end
             end
         end
@@ -476,13 +487,22 @@ module rfd_intake_core #(
         for (genvar lane = LANES; lane < 4; lane++) begin : absent_lane
             logic credit_unused;
 
-            assign credit_unused                = ^{credit_luma_words[7 * lane +: 7], credit_chroma_words[6 * lane +: 6], credit_luma_tile[lane], credit_chroma_tile[lane]};
-            assign stream_valid[lane]           = 1'b0;
-            assign stream_chroma[lane]          = 1'b0;
-            assign stream_kind[2 * lane +: 2]   = 2'd0;
-            assign stream_data[64 * lane +: 64] = 64'd0;
+            assign credit_unused = ^{credit_luma_words[7 * lane +: 7], credit_chroma_words[6 * lane +: 6], credit_luma_tile[lane], credit_chroma_tile[lane]};
         end
     endgenerate
+
+    always_comb begin
+        stream_valid  = '0;
+        stream_chroma = '0;
+        stream_kind   = '0;
+        stream_data   = '0;
+        for (int lane = 0; lane < LANES; lane++) begin
+            stream_valid[lane]           = lane_valid[lane];
+            stream_chroma[lane]          = lane_chroma[lane];
+            stream_kind[2 * lane +: 2]   = lane_kind[lane];
+            stream_data[64 * lane +: 64] = lane_data[lane];
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Outstanding tiles

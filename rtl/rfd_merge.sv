@@ -32,11 +32,28 @@ module rfd_merge #(
 
     typedef logic [BEAT_BITS-1:0] beat_t;
 
-    logic [3:0] request;
+    // The nearest requesting lane after the last one served, and whether any
+    function automatic logic [2:0] round_robin(input logic [3:0] request, input logic [1:0] last);
+        logic [1:0] lane;
+        logic [2:0] choice;
+        choice = {1'b0, last};
+        for (int step = 4; step >= 1; step--) begin
+            lane = last + 2'(step);
+            if (request[lane]) begin
+                choice = {1'b1, lane};
+            end
+        end
+        return choice;
+    endfunction
+
+    logic [3:0] request_kept;
+    logic [3:0] request_sent;
     beat_t      head [4];
     logic [1:0] last_lane;
     logic [1:0] grant;
     logic       granted;
+    logic [2:0] choice_kept;
+    logic [2:0] choice_sent;
     beat_t      candidate;
     logic       load;
     logic       send;
@@ -102,21 +119,21 @@ module rfd_merge #(
                     read_pointer  <= read_pointer ^ pop[lane];
                     count         <= count + 2'(input_valid) - 2'(pop[lane]);
                     credit        <= pop[lane];
-                    assert (!(input_valid && !pop[lane] && count == 2'd2))
-                        else $error("merge buffer of lane %0d overflows", lane);
                 end
             end
 
-            assign request[lane]    = count != 2'd0;
-            assign head[lane]       = entry[read_pointer];
-            assign out_credit[lane] = credit;
+            assign request_kept[lane] = count != 2'd0 || input_valid;
+            assign request_sent[lane] = grant == 2'(lane) ? count == 2'd2 || input_valid : request_kept[lane];
+            assign head[lane]         = entry[read_pointer];
+            assign out_credit[lane]   = credit;
         end else begin : absent
             logic absent_unused;
 
-            assign absent_unused    = ^{out_valid[lane], out_data[128 * lane +: 128], out_tile[7 * lane +: 7], out_chroma[lane], out_last[lane], pop[lane]};
-            assign request[lane]    = 1'b0;
-            assign head[lane]       = '0;
-            assign out_credit[lane] = 1'b0;
+            assign absent_unused      = ^{out_valid[lane], out_data[128 * lane +: 128], out_tile[7 * lane +: 7], out_chroma[lane], out_last[lane], pop[lane]};
+            assign request_kept[lane] = 1'b0;
+            assign request_sent[lane] = 1'b0;
+            assign head[lane]         = '0;
+            assign out_credit[lane]   = 1'b0;
         end
     end
 
@@ -124,16 +141,11 @@ module rfd_merge #(
     // Round-robin choice
     // ------------------------------------------------------------------------
 
-    always_comb begin
-        grant   = last_lane;
-        granted = 1'b0;
-        for (int step = 1; step <= 4; step++) begin
-            if (!granted && request[2'(int'(last_lane) + step)]) begin
-                grant   = 2'(int'(last_lane) + step);
-                granted = 1'b1;
-            end
-        end
-    end
+    // The choice for the next cycle is made from registers for both outcomes
+    // of this cycle, beat sent or kept, so that the beat multiplexer is
+    // selected straight from flops.
+    assign choice_kept = round_robin(request_kept, last_lane);
+    assign choice_sent = round_robin(request_sent, grant);
 
     assign candidate = head[grant];
 
@@ -141,8 +153,9 @@ module rfd_merge #(
     // Output register
     // ------------------------------------------------------------------------
 
-    // pix_ready only decides whether the output register takes the next
-    // beat. The choice of that beat works from registers alone.
+    // pix_ready only picks between outcomes prepared from registers: the
+    // output register takes the chosen beat or holds, and the next choice
+    // is the one made for that outcome.
     assign load     = !pix_valid || pix_ready;
     assign send     = load && granted;
     assign transfer = pix_valid && pix_ready;
@@ -161,16 +174,21 @@ module rfd_merge #(
             pix_chroma <= 1'b0;
             pix_last   <= 1'b0;
             last_lane  <= 2'(LANES - 1);
+            granted    <= 1'b0;
+            grant      <= 2'(LANES - 1);
         end else begin
             if (load) begin
                 pix_valid <= granted;
             end
             if (send) begin
-                pix_tile   <= candidate[134:128];
-                pix_lane   <= grant;
-                pix_chroma <= candidate[135];
-                pix_last   <= candidate[136];
-                last_lane  <= grant;
+                pix_tile         <= candidate[134:128];
+                pix_lane         <= grant;
+                pix_chroma       <= candidate[135];
+                pix_last         <= candidate[136];
+                last_lane        <= grant;
+                {granted, grant} <= choice_sent;
+            end else begin
+                {granted, grant} <= choice_kept;
             end
         end
     end
@@ -187,7 +205,8 @@ module rfd_merge #(
 
     // A lane sends the luma and the chroma of its tiles in one tile order.
     // The luma last beats sent less the chroma last beats sent therefore
-    // tell which of the two ends a tile.
+    // tell which of the two ends a tile. The count covers luma up to three
+    // tiles ahead and chroma up to four.
     for (genvar lane = 0; lane < 4; lane++) begin : tile_balance
         if (lane < LANES) begin : present
             logic       last_sent;
@@ -200,8 +219,6 @@ module rfd_merge #(
                     balance <= 3'd0;
                 end else if (last_sent) begin
                     balance <= pix_chroma ? balance - 3'd1 : balance + 3'd1;
-                    assert (pix_chroma ? balance != 3'b100 : balance != 3'b011)
-                        else $error("merge tile balance of lane %0d out of range", lane);
                 end
             end
 

@@ -11,7 +11,8 @@ module rfd_regs #(
     input  logic        reg_clk_core_reset_n,
     input  logic        core_clk,
     input  logic        core_clk_core_reset_n,
-    input  logic        core_clk_reg_reset_n,
+    input  logic        handshake_core_reset_n,
+    input  logic        handshake_reg_reset_n,
 
     input  logic        reg_req,
     input  logic        reg_we,
@@ -52,30 +53,31 @@ module rfd_regs #(
         return {~gray[0], gray[1]};
     endfunction
 
-    typedef enum logic [1:0] {
+    typedef enum logic [2:0] {
         FRONT_IDLE,
         FRONT_WAIT,
-        FRONT_DONE
+        FRONT_DONE,
+        FRONT_SETTLE
     } front_state_t;
 
     front_state_t front_state;
     logic         front_accept;
     logic         request_blocked;
     logic [1:0]   request_id;
-    logic [1:0]   commit_id;
+    logic         answer;
+    logic         replay_due;
+    logic         stale;
+    logic [1:0]   settle_count;
+    logic         core_reset_seen;
     logic [2:0]   address_index;
     logic         hold_write;
     logic [2:0]   hold_index;
     logic [3:0]   hold_data;
     logic [1:0]   acknowledge_synced;
+    logic         acknowledged;
     logic         data_unused;
 
     logic [1:0]   request_synced;
-    logic [1:0]   request_delayed;
-    logic [1:0]   request_late;
-    logic [1:0]   commit_synced;
-    logic [1:0]   commit_delayed;
-    logic [1:0]   commit_late;
     logic [1:0]   access_id;
     logic         access_pending;
     logic         access_write;
@@ -101,10 +103,12 @@ module rfd_regs #(
     // ------------------------------------------------------------------------
 
     // Only word addresses 0x000 to 0x018 name a register
-    assign address_index = reg_addr[11:5] == 7'd0 && reg_addr[1:0] == 2'd0 ? reg_addr[4:2] : INDEX_NONE;
+    assign address_index   = reg_addr[11:5] == 7'd0 && reg_addr[1:0] == 2'd0 ? reg_addr[4:2] : INDEX_NONE;
 
-    assign front_accept  = reg_clk_reg_reset_n && front_state == FRONT_IDLE && reg_req && !request_blocked;
-    assign data_unused   = ^reg_wdata[31:4];
+    assign front_accept    = reg_clk_reg_reset_n && front_state == FRONT_IDLE && reg_req && !request_blocked;
+    assign acknowledged    = acknowledge_synced == request_id;
+    assign core_reset_seen = !reg_clk_core_reset_n;
+    assign data_unused     = ^reg_wdata[31:4];
 
     rfd_sync #(
         .WIDTH    (2)
@@ -114,6 +118,14 @@ module rfd_regs #(
         .data_out (acknowledge_synced)
     );
 
+    // An access lasts from its acceptance until reg_ack has fallen and three
+    // more edges have passed, which is the depth of the core reset's reg_clk
+    // copy. A core reset sampled by the first synchronizer stage at or before
+    // the edge at which reg_ack fell is therefore seen inside the access, and
+    // the access is issued again. An acknowledge that arrives while the core
+    // reset is seen comes from before the reset, so it is not taken, and the
+    // access is issued again as well.
+    //
     // An access that a register reset interrupts is abandoned. A request
     // still held high from it is ignored until reg_req has been seen low.
     always_ff @(posedge reg_clk) begin
@@ -121,40 +133,77 @@ module rfd_regs #(
             front_state     <= FRONT_IDLE;
             request_blocked <= reg_req && (request_blocked || front_state != FRONT_IDLE);
             request_id      <= 2'd0;
-            commit_id       <= 2'd0;
+            answer          <= 1'b0;
+            replay_due      <= 1'b0;
+            stale           <= 1'b0;
+            settle_count    <= 2'd0;
             reg_ack         <= 1'b0;
             reg_rdata       <= 32'd0;
         end else begin
+            if (core_reset_seen && front_state != FRONT_IDLE) begin
+                replay_due <= 1'b1;
+            end
+
             case (front_state)
                 FRONT_IDLE: begin
                     request_blocked <= request_blocked && reg_req;
                     if (front_accept) begin
                         request_id  <= gray_next(request_id);
+                        answer      <= 1'b1;
+                        replay_due  <= 1'b0;
+                        stale       <= 1'b0;
                         front_state <= FRONT_WAIT;
                     end
                 end
 
-                // A request withdrawn before its acknowledge ends unanswered
+                // A repeat, or a request withdrawn before its acknowledge,
+                // ends unanswered
                 FRONT_WAIT: begin
-                    if (acknowledge_synced == request_id && reg_clk_core_reset_n) begin
-                        commit_id   <= request_id;
-                        reg_ack     <= reg_req;
-                        reg_rdata   <= read_data;
-                        front_state <= reg_req ? FRONT_DONE : FRONT_IDLE;
+                    if (core_reset_seen) begin
+                        stale <= stale || acknowledged;
+                    end else if (stale) begin
+                        request_id <= gray_next(request_id);
+                        stale      <= 1'b0;
+                        replay_due <= 1'b0;
+                    end else if (acknowledged) begin
+                        replay_due   <= 1'b0;
+                        settle_count <= 2'd0;
+                        if (answer && reg_req) begin
+                            reg_ack     <= 1'b1;
+                            reg_rdata   <= read_data;
+                            front_state <= FRONT_DONE;
+                        end else begin
+                            front_state <= FRONT_IDLE;
+                        end
+                    end
+                end
+
+                FRONT_DONE: begin
+                    reg_ack <= reg_req && !core_reset_seen;
+                    if (!reg_req) begin
+                        front_state <= FRONT_SETTLE;
                     end
                 end
 
                 default: begin
-                    reg_ack <= reg_req && reg_clk_core_reset_n;
-                    if (!reg_req) begin
-                        front_state <= FRONT_IDLE;
+                    settle_count <= settle_count + 2'd1;
+                    if (settle_count == 2'd2) begin
+                        if (replay_due || core_reset_seen) begin
+                            request_id  <= gray_next(request_id);
+                            answer      <= 1'b0;
+                            replay_due  <= 1'b0;
+                            stale       <= 1'b0;
+                            front_state <= FRONT_WAIT;
+                        end else begin
+                            front_state <= FRONT_IDLE;
+                        end
                     end
                 end
             endcase
         end
     end
 
-    // Held from acceptance until the acknowledge, read by core_clk
+    // Held from acceptance until the access and its repeats are done
     always_ff @(posedge reg_clk) begin
         if (front_accept) begin
             hold_write <= reg_we;
@@ -175,57 +224,26 @@ module rfd_regs #(
         .data_out (request_synced)
     );
 
-    rfd_sync #(
-        .WIDTH    (2)
-    ) commit_sync (
-        .clock    (core_clk),
-        .data_in  (commit_id),
-        .data_out (commit_synced)
-    );
-
-    assign core_running = core_clk_reg_reset_n && core_clk_core_reset_n;
-    assign capture      = core_running && !access_pending && request_late != access_id;
+    assign core_running = handshake_reg_reset_n && handshake_core_reset_n;
+    assign capture      = core_running && !access_pending && request_synced != access_id;
     assign perform      = core_running && access_pending;
 
-    // The core_clk copy of the register reset is taken from the reg_clk copy,
-    // so it starts and ends after the front end's own reset. The request
-    // number is delayed by two more stages than that reset, so that the
-    // front end's return to zero is never taken for a new access.
-    //
-    // A core reset takes back the acknowledge of every access that reg_clk
-    // has not yet confirmed, and the access is carried out again after the
-    // reset. The confirmation is delayed by two more stages than the core
-    // reset, so that it can never overtake a reset that came before it.
+    // This side runs on the core_clk copies of the front end's reset copies,
+    // so it starts and ends each reset after the front end. The front end's
+    // return to zero at a register reset is therefore never taken for a new
+    // access, and an access is carried out after a core reset only once the
+    // front end has seen that reset end.
     always_ff @(posedge core_clk) begin
-        if (!core_clk_reg_reset_n) begin
-            request_delayed <= 2'd0;
-            request_late    <= 2'd0;
-            commit_delayed  <= 2'd0;
-            commit_late     <= 2'd0;
-            access_id       <= 2'd0;
-            access_pending  <= 1'b0;
-            acknowledge_id  <= 2'd0;
-        end else begin
-            request_delayed <= request_synced;
-            request_late    <= request_delayed;
-            commit_delayed  <= commit_synced;
-            commit_late     <= commit_delayed;
-
-            if (!core_clk_core_reset_n) begin
-                if (commit_late != access_id) begin
-                    access_pending <= 1'b1;
-                    acknowledge_id <= gray_previous(access_id);
-                end
-            end else if (access_pending) begin
-                access_pending <= 1'b0;
-                acknowledge_id <= access_id;
-            end else if (capture) begin
-                access_id      <= request_late;
-                access_pending <= 1'b1;
-            end
-
-            assert (acknowledge_id == access_id || acknowledge_id == gray_previous(access_id))
-                else $error("register acknowledge is neither the access nor the one before");
+        if (!handshake_reg_reset_n) begin
+            access_id      <= 2'd0;
+            access_pending <= 1'b0;
+            acknowledge_id <= 2'd0;
+        end else if (perform) begin
+            access_pending <= 1'b0;
+            acknowledge_id <= access_id;
+        end else if (capture) begin
+            access_id      <= request_synced;
+            access_pending <= 1'b1;
         end
     end
 

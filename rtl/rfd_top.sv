@@ -49,7 +49,8 @@ module rfd_top #(
 
     logic         core_clk_core_reset_n;
     logic         core_clk_fabric_reset_n;
-    logic         core_clk_reg_reset_n;
+    logic         handshake_core_reset_n;
+    logic         handshake_reg_reset_n;
     logic         fabric_clk_core_reset_n;
     logic         fabric_clk_fabric_reset_n;
     logic         reg_clk_core_reset_n;
@@ -118,25 +119,20 @@ module rfd_top #(
         .data_out ({reg_clk_reg_reset_n, reg_clk_core_reset_n})
     );
 
-    // The register reset reaches core_clk through its reg_clk copy, so that
-    // the core side of the handshake always enters and leaves the reset after
-    // the reg_clk side.
+    // The core side of the register handshake takes both of its resets from
+    // the reg_clk copies, so that it always enters and leaves each reset
+    // after the reg_clk side.
     rfd_sync #(
-        .WIDTH    (1)
-    ) core_clk_register_reset_sync (
+        .WIDTH    (2)
+    ) handshake_reset_sync (
         .clock    (core_clk),
-        .data_in  (reg_clk_reg_reset_n),
-        .data_out (core_clk_reg_reset_n)
+        .data_in  ({reg_clk_reg_reset_n, reg_clk_core_reset_n}),
+        .data_out ({handshake_reg_reset_n, handshake_core_reset_n})
     );
 
     // Either reset clears the whole decompression path on both clocks
-    always_ff @(posedge core_clk) begin
-        core_path_reset_n <= core_clk_core_reset_n && core_clk_fabric_reset_n;
-    end
-
-    always_ff @(posedge fabric_clk) begin
-        fabric_path_reset_n <= fabric_clk_core_reset_n && fabric_clk_fabric_reset_n;
-    end
+    assign core_path_reset_n   = core_clk_core_reset_n && core_clk_fabric_reset_n;
+    assign fabric_path_reset_n = fabric_clk_core_reset_n && fabric_clk_fabric_reset_n;
 
     // ------------------------------------------------------------------------
     // Compressed input
@@ -297,26 +293,27 @@ module rfd_top #(
     rfd_regs #(
         .LANES                 (LANES)
     ) regs (
-        .reg_clk               (reg_clk),
-        .reg_clk_reg_reset_n   (reg_clk_reg_reset_n),
-        .reg_clk_core_reset_n  (reg_clk_core_reset_n),
-        .core_clk              (core_clk),
-        .core_clk_core_reset_n (core_clk_core_reset_n),
-        .core_clk_reg_reset_n  (core_clk_reg_reset_n),
-        .reg_req               (reg_req),
-        .reg_we                (reg_we),
-        .reg_addr              (reg_addr),
-        .reg_wdata             (reg_wdata),
-        .reg_ack               (reg_ack),
-        .reg_rdata             (reg_rdata),
-        .lane_enable_mask      (lane_enable_mask),
-        .lane_enable_write     (lane_enable_write),
-        .lane_enable_pending   (lane_enable_pending),
-        .lane_enable_active    (lane_enable_active),
-        .busy                  (busy),
-        .error_length          (error_length),
-        .error_protocol        (error_protocol),
-        .tile_complete         (tile_complete)
+        .reg_clk                (reg_clk),
+        .reg_clk_reg_reset_n    (reg_clk_reg_reset_n),
+        .reg_clk_core_reset_n   (reg_clk_core_reset_n),
+        .core_clk               (core_clk),
+        .core_clk_core_reset_n  (core_clk_core_reset_n),
+        .handshake_core_reset_n (handshake_core_reset_n),
+        .handshake_reg_reset_n  (handshake_reg_reset_n),
+        .reg_req                (reg_req),
+        .reg_we                 (reg_we),
+        .reg_addr               (reg_addr),
+        .reg_wdata              (reg_wdata),
+        .reg_ack                (reg_ack),
+        .reg_rdata              (reg_rdata),
+        .lane_enable_mask       (lane_enable_mask),
+        .lane_enable_write      (lane_enable_write),
+        .lane_enable_pending    (lane_enable_pending),
+        .lane_enable_active     (lane_enable_active),
+        .busy                   (busy),
+        .error_length           (error_length),
+        .error_protocol         (error_protocol),
+        .tile_complete          (tile_complete)
     );
 
     // ------------------------------------------------------------------------

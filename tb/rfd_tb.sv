@@ -103,11 +103,11 @@ module rfd_tb;
   real    core_period   = 0.943;
   real    fabric_period = 1.000;
   real    reg_period    = 5.000;
-  real    core_phase    = 0.000;
   real    fabric_phase  = 0.137;
   real    reg_phase     = 0.611;
   real    time_limit_ns = 400000.0;
   int     failures      = 0;
+  string  names_content[$] = '{"flat_chroma", "edge_chroma", "outlier"};
   bit     finishing     = 0;
   longint core_cycle    = 0;
   longint fabric_cycle  = 0;
@@ -358,7 +358,6 @@ module rfd_tb;
   bit     entry_check    [ENTRIES_MAX];
   int     entry_slot     [ENTRIES_MAX];
   int     entry_record   [ENTRIES_MAX];
-  int     entry_lane     [ENTRIES_MAX];
   int     entry_old_lane [ENTRIES_MAX];
   int     entry_new_lane [ENTRIES_MAX];
   int     entry_beats    [ENTRIES_MAX][2];
@@ -436,7 +435,6 @@ module rfd_tb;
     if (entry_slot[entry] != int'(pix_tile) || (lane != entry_old_lane[entry] && lane != entry_new_lane[entry]))
       return -1;
     void'(ambiguous_queue.pop_front());
-    entry_lane[entry] = lane;
     lane_queue[2 * lane].push_back(entry);
     lane_queue[2 * lane + 1].push_back(entry);
     slot = entry_slot[entry];
@@ -547,7 +545,6 @@ module rfd_tb;
   int  case_predicted_protocol [CASES_MAX];
   int  headers_accepted = 0;
   int  headers_dropped  = 0;
-  real last_header_time = 0.0;
   int  race_old_count = 0;
   int  race_new_count = 0;
 
@@ -590,7 +587,6 @@ module rfd_tb;
     entry_check[entry]     = check;
     entry_slot[entry]      = slot;
     entry_record[entry]    = record;
-    entry_lane[entry]      = -1;
     entry_old_lane[entry]  = -1;
     entry_new_lane[entry]  = -1;
     entry_beats[entry][0]  = 0;
@@ -641,7 +637,6 @@ module rfd_tb;
         fail("bench: a header met a lane-enable change whose lanes the bench cannot tell apart");
       lane              = next_lane;
       next_lane         = lane_after(lane, active_mask);
-      entry_lane[entry] = lane;
       lane_queue[2 * lane].push_back(entry);
       lane_queue[2 * lane + 1].push_back(entry);
     end
@@ -719,7 +714,6 @@ module rfd_tb;
 
   int   tile_work[$];
   int   send_record [SENDS_MAX];
-  int   send_lane   [SENDS_MAX];
   int   send_sent   [SENDS_MAX][2];
   bit   send_active [SENDS_MAX];
   int   send_next    = 0;
@@ -740,6 +734,9 @@ module rfd_tb;
   logic [139:0] present_word   = '0;
   logic [7:0]   space_history [3];
   logic [7:0]   space_low_seen = '0;
+  longint       fabric_busy_cycles    = 0;
+  longint       fabric_refused_cycles = 0;
+  longint       fabric_empty_cycles   = 0;
   int           pending_requeue[$];
   longint       input_beats = 0;
 
@@ -872,13 +869,11 @@ module rfd_tb;
           else
             lane = slot_lane[slot];
         end
-        last_header_time = $realtime;
         send = send_next;
         while (send_active[send])
           send = (send + 1) % SENDS_MAX;
         send_next               = (send + 1) % SENDS_MAX;
         send_record[send]       = record;
-        send_lane[send]         = lane;
         send_sent[send][0]      = 0;
         send_sent[send][1]      = 0;
         send_active[send]       = 1'b1;
@@ -916,7 +911,6 @@ module rfd_tb;
       record      = item_record.pop_front();
       id          = item_case.pop_front();
       if (word[139]) begin
-        last_header_time = $realtime;
         if (lost) begin
           if (record >= 0)
             pending_requeue.push_back(record);
@@ -1002,6 +996,11 @@ module rfd_tb;
     if (present_valid && cmp_valid && cmp_ready) begin
       accept_presented();
       present_valid = 1'b0;
+      fabric_busy_cycles++;
+    end else if (present_valid && cmp_valid) begin
+      fabric_refused_cycles++;
+    end else if (!fabric_idle()) begin
+      fabric_empty_cycles++;
     end
     if (fabric_rst_n && !present_valid && !(idle_percent > 0 && $urandom_range(99, 0) < idle_percent)) begin
       if (fabric_mode == MODE_TILES)
@@ -1224,25 +1223,17 @@ module rfd_tb;
   // ----------------------------------------------------------------------------
   // Resets
   // ----------------------------------------------------------------------------
-  real core_reset_time     = 0.0;
-  real fabric_reset_time   = 0.0;
-  real register_reset_time = 0.0;
   int  resets_applied      = 0;
 
   task automatic reset_begin(input bit core, input bit fabric, input bit register);
-    if (core) begin
-      core_rst_n      = 1'b0;
-      core_reset_time = $realtime;
-    end
-    if (fabric) begin
-      fabric_rst_n      = 1'b0;
-      fabric_reset_time = $realtime;
-    end
+    if (core)
+      core_rst_n = 1'b0;
+    if (fabric)
+      fabric_rst_n = 1'b0;
     if (register) begin
-      reg_rst_n           = 1'b0;
-      register_reset_time = $realtime;
-      reg_abandon         = 1'b1;
-      reg_req             <= 1'b0;
+      reg_rst_n   = 1'b0;
+      reg_abandon = 1'b1;
+      reg_req     <= 1'b0;
     end
     if (core || fabric)
       model_path_reset(core);
@@ -1387,8 +1378,9 @@ module rfd_tb;
 
   task automatic finish_run();
     finishing = 1'b1;
-    $display("summary: %s, %0d input beats, %0d output beats, %0d tiles done, %0d lost, %0d resets, %0d display cycles checked, %0d core cycles",
-             test_name, input_beats, output_beats, tiles_done, tiles_lost, resets_applied, display_checked, core_cycle);
+    $display("summary: %s, %0d input beats, %0d output beats, %0d headers taken, %0d dropped, %0d tiles done, %0d lost, %0d resets, %0d display cycles checked, %0d core cycles",
+             test_name, input_beats, output_beats, headers_accepted, headers_dropped, tiles_done, tiles_lost, resets_applied,
+             display_checked, core_cycle);
     if (total_failures() == 0)
       $display("BENCH PASS");
     else
@@ -1417,6 +1409,8 @@ module rfd_tb;
     measuring = 1'b0;
     if (tiles_done != count)
       fail($sformatf("%0d of %0d tiles completed", tiles_done, count));
+    $display("compressed input: %0d fabric cycles with a beat taken, %0d with a beat refused by cmp_ready, %0d with beats waiting for cmp_space or a header",
+             fabric_busy_cycles, fabric_refused_cycles, fabric_empty_cycles);
     $display("FIGURE %s %0d", figure, tile_cycles_figure());
     check_counters(name);
   endtask
@@ -1803,6 +1797,8 @@ module rfd_tb;
     logic [31:0] read_value;
     real         reset_time;
     real         fall_time;
+    real         request_time;
+    real         rise_time;
     int          previous;
     int          phase;
     bit          ack_before;
@@ -1830,7 +1826,9 @@ module rfd_tb;
       end
     join
     handshake_phase_hits[phase]++;
-    fall_time = ack_fall_time;
+    fall_time    = ack_fall_time;
+    request_time = reg_request_time;
+    rise_time    = ack_rise_time;
     #20.0;
     reg_read(ADDRESS_LANE_ENABLE, read_value);
     if (kind == 0) begin
@@ -1838,7 +1836,7 @@ module rfd_tb;
         fail($sformatf("write of LANE_ENABLE with a core reset %0.2f ns after its request was not completed", offset));
       else if (reset_time < fall_time && read_value[3:0] != value)
         fail($sformatf("core reset in phase %0d of a LANE_ENABLE write of %h (request %0.3f ns, reg_ack rose %0.3f ns, reset %0.3f ns, reg_ack fell %0.3f ns): reads %h, the write was not carried out after the reset",
-                       phase, value, reg_request_time, ack_rise_time, reset_time, fall_time, read_value[3:0]));
+                       phase, value, request_time, rise_time, reset_time, fall_time, read_value[3:0]));
       else if (reset_time > fall_time && read_value[3:0] != 4'hF)
         fail($sformatf("core reset after a LANE_ENABLE write of %h: reads %h, expected the reset value", value, read_value[3:0]));
     end else if (kind == 1) begin
@@ -2207,6 +2205,86 @@ module rfd_tb;
       fail("an error well before a clear must be cleared and one well after it must be counted");
     $display("error against clear: %0d points read 0, %0d read 1", outcomes[0], outcomes[1]);
     check_counters("errors against clears");
+
+    // ERR_PROTOCOL saturates at 65,535
+    section("error counter saturation");
+    for (int i = 0; i < 65534; i++)
+      append_word_item(stray);
+    wait_drained(30);
+    check_counters("65,534 protocol errors");
+    for (int i = 0; i < 3; i++)
+      append_word_item(stray);
+    wait_drained(30);
+    check_counters("65,537 protocol errors");
+    reg_write(ADDRESS_ERR_PROTOCOL, 0);
+    predicted_protocol_errors = 0;
+    check_counters("ERR_PROTOCOL cleared after saturation");
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Run: mixed fabric and sink behaviour
+  // ----------------------------------------------------------------------------
+  task automatic run_mixed();
+    int workload;
+    int worst;
+    int count;
+    int total;
+
+    workload = load_records("workload", count);
+    worst    = load_records("worst", count);
+    power_up(100.0);
+    total = 0;
+
+    // Fabric with gaps, flag taken one edge late, bursty sink
+    section("fabric with gaps");
+    fabric_mode      = MODE_TILES;
+    space_lag        = 1;
+    idle_percent     = 30;
+    header_lookahead = 12;
+    ready_mode       = READY_BURSTS;
+    foreach (names_content[n]) begin
+      int first;
+
+      first = load_records(names_content[n], count);
+      for (int i = 0; i < count; i++)
+        tile_work.push_back(first + i);
+      total += count;
+    end
+    for (int i = 48; i < 60; i++)
+      tile_work.push_back(workload + i);
+    total += 12;
+    wait_drained();
+
+    // Lanes 0 and 2, fabric in canonical order
+    section("lanes 0 and 2 in canonical order");
+    lane_enable_write(32'h5);
+    wait_enable_applied(5);
+    fabric_mode   = MODE_BEATS;
+    idle_percent  = 10;
+    ready_mode    = READY_RANDOM;
+    ready_percent = 75;
+    for (int i = 60; i < 66; i++)
+      append_record_items(workload + i);
+    for (int i = 0; i < 3; i++)
+      append_record_items(worst + i);
+    total += 9;
+    wait_drained();
+    lane_enable_write(32'hF);
+    wait_enable_applied(15);
+
+    // Flag taken two edges late, luma first
+    section("luma first");
+    fabric_mode  = MODE_TILES;
+    space_lag    = 2;
+    idle_percent = 0;
+    luma_first   = 1'b1;
+    for (int i = 66; i < 76; i++)
+      tile_work.push_back(workload + i);
+    total += 10;
+    wait_drained();
+    if (tiles_done != total)
+      fail($sformatf("%0d of %0d tiles completed", tiles_done, total));
+    check_counters("mixed fabric and sink");
   endtask
 
   // ----------------------------------------------------------------------------
@@ -2310,6 +2388,7 @@ module rfd_tb;
       "resets_min":   run_resets_minimum();
       "lanes":        run_lanes();
       "registers":    run_registers();
+      "mixed":        run_mixed();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     wait_drained(500);
