@@ -114,7 +114,7 @@ The bound is 20 cycles. With four requests in one cycle the last waits three cyc
 5.2 Bandwidth
 -------------
 
-Four lanes at 1,136 cycles a tile put out 0.85 beats a cycle against the one beat a cycle of the pixel output. The stream buffer's single port carries each word twice, once written and once read, against 64 bits a cycle. The fabric carries 128 bits a cycle against the four lanes' demand. The worst compression at which a tile still takes 1,170 cycles is given, from the sustained workload at that compression, in the verification results.
+Four lanes at 1,136 cycles a tile put out 0.85 beats a cycle against the one beat a cycle of the pixel output. The stream buffer's single port carries each word twice, once written and once read, against 64 bits a cycle. The fabric carries 128 bits a cycle against the four lanes' demand. The worst compression at which a lane holds 1,170 cycles a tile is 1.17:1, which is at most 205 payload beats for each tile. The bench's ``worst`` run sends 16 noise tiles of 190 to 205 beats (1.17 to 1.26:1) and measures 1,135 cycles a tile. At this compression the intake, which takes about 0.73 beats a fabric cycle with beats of random lanes, limits the four lanes before the stream buffer's port does. Tiles of 248 to 263 beats (0.91 to 0.97:1) took 1,352 cycles a tile.
 
 6. Floorplan
 ============

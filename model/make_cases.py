@@ -233,15 +233,15 @@ def case_workload():
 
 
 def case_worst():
-    """Noise tiles tuned to payload beats just below the fabric bound."""
-    case = Case("worst", 1002, "16 noise tiles of 248 to 263 payload beats")
+    """Noise tiles at the worst compression that the specification states."""
+    case = Case("worst", 1002, "16 noise tiles of 190 to 205 payload beats")
     tiles = []
     for index in range(16):
-        target = 248 + index
+        target = 190 + index
         best = None
         while best is None:
             seed = case.rng.getrandbits(32)
-            low, high = 100.0, 512.0
+            low, high = 10.0, 512.0
             for _ in range(24):
                 amplitude = (low + high) / 2
                 planes = noise_tile(random.Random(seed), amplitude)
