@@ -50,7 +50,8 @@
       "+test=resets_mid",
       "+test=resets_min",
       "+test=lanes",
-      "+test=registers"
+      "+test=registers",
+      "+test=mixed"
     ]
   },
   "spec": "doc/interface.rst",

@@ -51,9 +51,9 @@ Each clock has an active-low reset (``core_rst_n``, ``fabric_rst_n``, ``reg_rst_
 
 A core or fabric reset loses every tile in flight. The header-valid state of every slot is cleared, so the fabric must send a new header for each tile after either reset. Payload for a slot without a valid header is dropped (section 4.5). The pass-through stage has no reset, so no reset disturbs the display bus.
 
-The configuration registers are cleared by ``core_rst_n`` alone. A register access that is pending on reg_clk when ``core_rst_n`` is asserted is carried out once, after the reset ends. An access that was carried out on core_clk but whose ``reg_ack`` had not yet risen when the core reset arrived is carried out again after the reset, and only then acknowledged. Software therefore never sees a write acknowledged whose value the reset erased.
+The configuration registers are cleared by ``core_rst_n`` alone. A register access that is pending on reg_clk when ``core_rst_n`` is asserted is carried out once, after the reset ends. An access whose four-phase handshake has not finished, with ``reg_ack`` not yet low again, when the core reset arrives is carried out again after the reset, and only then acknowledged. Software therefore never sees a write acknowledged whose value the reset erased. A core reset after the handshake has finished clears the register as usual.
 
-Every reset must be held low for at least 16 periods of reg_clk (80 ns). This covers three synchronizer stages in the slowest domain, the clearing of every pipeline, and one full register handshake. The resets may be asserted and released in any order and at any time relative to each other and to traffic. The first cycle after a reset ends may carry a transfer on any port whose ready or acknowledge is then high.
+Every reset must be held low for at least 16 periods of reg_clk (80 ns). This covers three synchronizer stages in the slowest domain, the clearing of every pipeline, and one full register handshake. The resets may be asserted and released in any order and at any time relative to each other and to traffic. Each port is held from at most the sixth rising edge of its own clock after a reset input falls, which covers three synchronizer stages and two registers. The first cycle after a reset ends may carry a transfer on any port whose ready or acknowledge is then high.
 
 3. Ports
 ========
@@ -290,7 +290,7 @@ Case                                            Outcome
 ==============================================  =====================================================
 LANE_ENABLE written while a change is pending   the newer value replaces the pending one
 error in the cycle of a counter clear           the counter reads 1 afterwards
-core reset during any phase of an access        the access is carried out once after the reset
+core reset during any phase of an access        the access is carried out after the reset
 register reset during an access                 the access is abandoned, no register changes
 ==============================================  =====================================================
 
