@@ -32,12 +32,12 @@ The plan was reviewed by working concrete cases through it: ordinary operation, 
      - A core reset during a register write left the register at random with either value, and ``cmp_ready`` stayed high for three cycles after a core reset.
      - serious
      - Each reset is synchronized into every domain it affects, and the ports are held from the local copies. The core-side handshake flops are cleared by ``reg_rst_n`` alone, and an access interrupted by a core reset is carried out once after it.
-     - ``test=reset_core``, ``test=reset_fabric``, ``test=reset_reg``, ``test=reset_min``
+     - ``test=resets_mid``, ``test=resets_min``
    * - R4
      - Lane enables written with tiles outstanding sent slot 5 to lane 1 or lane 2 depending on the crossing, which mixed two tiles in one FIFO.
      - serious
      - A lane-enable write takes effect only when no tile is outstanding, applied on the fabric side from its own count. A status bit shows it pending.
-     - ``test=lane_enable``
+     - ``test=lanes``
    * - R5
      - Ports registered on both sides of the lane boundary saw a stop two cycles late, so beats arrived after the merge had stopped and a FIFO with one free word received four.
      - serious
@@ -87,7 +87,7 @@ The plan was reviewed by working concrete cases through it: ordinary operation, 
      - A fabric reset cleared the pass-through sideband and lost a display beat.
      - minor
      - The pass-through stage has no reset.
-     - ``test=reset_fabric`` checks the display bus through the reset
+     - ``test=resets_mid`` and ``test=resets_min`` check the display bus through every reset
 
 2. Second review of the plan
 ============================
@@ -112,7 +112,7 @@ A second reading of the plan against the requirements found the cases in the fol
      - After a core reset alone the fabric continued a tile whose header the reset had erased, and the stale header state routed its beats into a lane.
      - serious
      - The open state of each slot is cleared by either reset. Payload for a slot without an open substream is dropped and counted, and leaves ``cmp_space`` unchanged.
-     - ``test=reset_core``
+     - ``test=resets_mid``
    * - S3
      - ``cmp_space`` had no stated reaction time, so a fabric that registers the flag sent a fifth beat into four places and blocked the in-order intake FIFO.
      - serious
@@ -122,12 +122,12 @@ A second reading of the plan against the requirements found the cases in the fol
      - A lane-enable change applied on the core side could pass a header crossing the intake FIFO, so the two sides charged the tile to different lanes.
      - serious
      - Lane assignment and the enable change are both on the fabric side, which counts the headers it has accepted.
-     - ``test=lane_enable``
+     - ``test=lanes``
    * - S5
      - A write carried out just before a core reset was acknowledged after the reset had erased it.
      - serious
      - An access whose acknowledge has not reached reg_clk when a core reset arrives is carried out again after the reset, and only then acknowledged.
-     - ``test=reset_core``
+     - ``test=resets_mid``
    * - S6
      - The top's IR run could leave out the lanes' current, which is most of the chip's.
      - serious
