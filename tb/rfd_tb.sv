@@ -346,6 +346,61 @@ module rfd_tb;
     return index;
   endfunction
 
+  // A flat tile has zero seeds and all-zero payload. Every residual is zero,
+  // so its luma reads 512 and its chroma 0 however short its substreams are.
+  int flat_expect_base = -1;
+
+  function automatic int flat_expect();
+    if (flat_expect_base >= 0)
+      return flat_expect_base;
+    flat_expect_base = expect_fill;
+    for (int i = 0; i < TILE_OUT_BEATS; i++) begin
+      logic [139:0] word;
+      bit           chroma;
+
+      chroma = i >= LUMA_OUT_BEATS;
+      word   = '0;
+      word[139:136] = {1'b0, chroma, i == LUMA_OUT_BEATS - 1 || i == TILE_OUT_BEATS - 1, 1'b1};
+      if (!chroma)
+        for (int b = 0; b < 128; b++)
+          word[b] = (128 * (i % 5) + b) % 10 == 9;
+      expect_memory[expect_fill] = word;
+      expect_fill++;
+    end
+    expect_memory[expect_fill] = '0;
+    expect_fill++;
+    return flat_expect_base;
+  endfunction
+
+  // Header lengths and beats sent are given for each substream. Beats past
+  // a length are dropped, a zero length leaves a substream with no words.
+  function automatic int flat_record(input int slot, input int luma_length, input int chroma_length,
+                                     input int luma_sent, input int chroma_sent);
+    int record;
+    int sent[2];
+
+    record = record_count;
+    record_count++;
+    sent                        = '{luma_sent, chroma_sent};
+    record_case[record]         = -1;
+    record_slot[record]         = slot;
+    record_expect[record]       = flat_expect();
+    record_check[record]        = 1'b1;
+    record_latest_entry[record] = -1;
+    record_header[record]       = stream_fill;
+    stream_memory[stream_fill]  = {4'b1001, 8'(slot), 64'd0, 1'b0, 46'd0, 8'(chroma_length), 9'(luma_length)};
+    stream_fill++;
+    for (int kind = 0; kind < 2; kind++) begin
+      record_first[record][kind] = stream_fill;
+      record_beats[record][kind] = sent[kind];
+      for (int i = 0; i < sent[kind]; i++) begin
+        stream_memory[stream_fill] = {1'b0, kind[0], i == sent[kind] - 1, 1'b1, 8'(slot), 128'd0};
+        stream_fill++;
+      end
+    end
+    return record;
+  endfunction
+
   // ----------------------------------------------------------------------------
   // Scoreboard
   // ----------------------------------------------------------------------------
@@ -740,6 +795,16 @@ module rfd_tb;
   int           pending_requeue[$];
   longint       input_beats = 0;
 
+  // Under the cmp_space rule no beat waits at cmp_ready for a full FIFO
+  // (4.6). cmp_ready may still fall for a few cycles at any time, so only a
+  // long wait fails. The count starts once both path resets have been
+  // released for a while.
+  localparam int READY_WAIT_LIMIT  = 32;
+  localparam int RESET_SETTLE      = 32;
+  int           ready_wait       = 0;
+  int           ready_wait_worst = 0;
+  int           path_up_cycles   = 0;
+
   function automatic void append_item(input int index, input int expect_base, input bit check,
                                       input int record, input int id);
     item_index.push_back(index);
@@ -993,6 +1058,18 @@ module rfd_tb;
     space_history[1] = space_history[0];
     space_history[0] = cmp_space;
     space_low_seen   = space_low_seen | ~cmp_space;
+    path_up_cycles   = core_rst_n && fabric_rst_n ? path_up_cycles + 1 : 0;
+    if (fabric_mode == MODE_TILES && present_valid && cmp_valid && !cmp_ready && path_up_cycles > RESET_SETTLE) begin
+      ready_wait++;
+      if (ready_wait > ready_wait_worst)
+        ready_wait_worst = ready_wait;
+      if (ready_wait == READY_WAIT_LIMIT)
+        fail($sformatf("a %s beat for slot %0d waited %0d cycles at cmp_ready though the fabric follows cmp_space %b",
+                       present_word[139] ? "header" : kind_name(present_word[138]), present_word[134:128],
+                       READY_WAIT_LIMIT, cmp_space));
+    end else begin
+      ready_wait = 0;
+    end
     if (present_valid && cmp_valid && cmp_ready) begin
       accept_presented();
       present_valid = 1'b0;
@@ -1378,6 +1455,7 @@ module rfd_tb;
 
   task automatic finish_run();
     finishing = 1'b1;
+    $display("longest wait at cmp_ready with the fabric following cmp_space: %0d cycles", ready_wait_worst);
     $display("summary: %s, %0d input beats, %0d output beats, %0d headers taken, %0d dropped, %0d tiles done, %0d lost, %0d resets, %0d display cycles checked, %0d core cycles",
              test_name, input_beats, output_beats, headers_accepted, headers_dropped, tiles_done, tiles_lost, resets_applied,
              display_checked, core_cycle);
@@ -1579,12 +1657,30 @@ module rfd_tb;
                        case_length_errors[id], case_protocol_errors[id]));
     end
     check_counters("error cases");
+
+    // Overlong substreams whose cmp_last beat lies past the length end their
+    // record, so the tiles behind them on the same FIFOs decode exactly.
+    section("overlong substreams on lane 1 alone");
+    lane_enable_write(32'h2);
+    wait_enable_applied(2);
+    fabric_mode = MODE_TILES;
+    space_lag   = 3;
+    for (int i = 0; i < 6; i++)
+      tile_work.push_back(overlong + i);
+    tile_work.push_back(workload + 40);
+    tile_work.push_back(flat_record(90, 1, 0, 1, 2));
+    tile_work.push_back(workload + 41);
+    wait_drained();
+    lane_enable_write(32'hF);
+    wait_enable_applied(15);
+    check_counters("overlong substreams on lane 1");
   endtask
 
   // ----------------------------------------------------------------------------
   // Run: output stall and full lane FIFOs
   // ----------------------------------------------------------------------------
   task automatic run_stall();
+    longint output_beats_stalled;
     int workload;
     int count;
     int done;
@@ -1618,6 +1714,30 @@ module rfd_tb;
     if (tiles_done != 40)
       fail($sformatf("%0d of 40 tiles completed", tiles_done));
     check_counters("output stall");
+
+    // Substreams of one beat end faster than a stalled lane decodes them, so
+    // here cmp_space is held low by its limit of two ended substreams.
+    section("short substreams into a stalled lane 2");
+    lane_enable_write(32'h4);
+    wait_enable_applied(4);
+    done             = tiles_done;
+    header_lookahead = 24;
+    ready_force_low  = 1'b1;
+    repeat (2) @(posedge core_clk);
+    output_beats_stalled = output_beats;
+    for (int i = 0; i < 24; i++)
+      tile_work.push_back(flat_record(96 + i, 1, 1, 1, 1));
+    repeat (2000) @(posedge core_clk);
+    if (output_beats_stalled != output_beats)
+      fail("pixel beats left while pix_ready was low");
+    ready_force_low = 1'b0;
+    wait_drained();
+    if (tiles_done != done + 24)
+      fail($sformatf("%0d of 24 flat tiles completed", tiles_done - done));
+    header_lookahead = 16;
+    lane_enable_write(32'hF);
+    wait_enable_applied(15);
+    check_counters("short substreams into a stalled lane");
   endtask
 
   // ----------------------------------------------------------------------------
@@ -2282,6 +2402,23 @@ module rfd_tb;
       tile_work.push_back(workload + i);
     total += 10;
     wait_drained();
+
+    // Chroma substreams of length zero between long ones on lane 3. Each
+    // reads as zeros, and the tile behind it starts at its own first word.
+    section("chroma substreams without words on lane 3");
+    lane_enable_write(32'h8);
+    wait_enable_applied(8);
+    luma_first = 1'b0;
+    space_lag  = 3;
+    for (int i = 76; i < 79; i++) begin
+      tile_work.push_back(workload + i);
+      tile_work.push_back(flat_record(110 + i - 76, 1, 0, 1, 1));
+    end
+    tile_work.push_back(workload + 79);
+    total += 7;
+    wait_drained();
+    lane_enable_write(32'hF);
+    wait_enable_applied(15);
     if (tiles_done != total)
       fail($sformatf("%0d of %0d tiles completed", tiles_done, total));
     check_counters("mixed fabric and sink");
