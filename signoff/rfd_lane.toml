@@ -24,6 +24,28 @@ name = "shift"
 sdc  = ["constraints/rfd_lane.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# Every lane port is registered on both sides of the boundary, so the top's
+# side takes 60% of the period for its wire across the channel.
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.565]
+output_ns = [0.0, 0.565]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name       = "*"
+modes      = ["shift"]
+input_pct  = [0, 60]
+output_pct = [0, 60]
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 5
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 

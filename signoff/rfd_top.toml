@@ -38,9 +38,9 @@ model = ["rtl/sram/fakeram_256x64.sv"]
 
 [[macro]]
 name = "rfd_lane"
-lef  = "build/views/rfd_lane.lef"
-gds  = "build/views/rfd_lane.gds"
-lib  = { slow = "build/views/rfd_lane_slow.lib", typical = "build/views/rfd_lane_typical.lib", fast = "build/views/rfd_lane_fast.lib" }
+lef  = "build/flow/rfd_lane/results/asap7/rfd_lane/base/rfd_lane.lef"
+gds  = "build/flow/rfd_lane/results/asap7/rfd_lane/base/6_final.gds"
+lib  = { slow = "build/flow/rfd_lane/results/asap7/rfd_lane/base/rfd_lane_slow.lib", typical = "build/flow/rfd_lane/results/asap7/rfd_lane/base/rfd_lane_typical.lib", fast = "build/flow/rfd_lane/results/asap7/rfd_lane/base/rfd_lane_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # Scan
