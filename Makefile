@@ -23,16 +23,8 @@ ORFS = $(MAKE) -C $(FLOW_HOME) \
     WORK_HOME=$(BUILD) \
     NUM_CORES=$(NUM_CORES)
 
-# Synthesis maps to LVT and RVT only. SLVT, which may take at most a quarter
-# of the cells, comes in later where timing repair swaps a cell to it.
-.PHONY: synth
-synth:
-	$(ORFS) DONT_USE_CELLS='$(DONT_USE) *_ASAP7_75t_SL' synth
-
-# Synthesis runs first under its own list, so that an RTL change never
-# reaches a netlist that was mapped with the later stages' list.
-.PHONY: floorplan place cts
-floorplan place cts: synth
+.PHONY: synth floorplan place cts
+synth floorplan place cts:
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' $@
 
 # Any other ORFS target, such as orfs-clean_floorplan
@@ -56,20 +48,21 @@ placed-cells:
 # ----------------------------------------------------------------------------
 
 # One session a corner, so that each view keeps its own clock-to-output.
-# The views come from the placed lane until it is routed.
+# Until the lane is routed, the views come from its clock tree database, since
+# a view of the placed lane carries its unbuffered clock net as latency.
+LANE_VIEW = $(MAKE) -C $(FLOW_HOME) \
+    DESIGN_CONFIG=$(CURDIR)/flow/rfd_lane/config.mk \
+    WORK_HOME=$(CURDIR)/build/flow/rfd_lane \
+    NUM_CORES=$(NUM_CORES) \
+    DONT_USE_CELLS='$(DONT_USE)' \
+    ABSTRACT_SOURCE=4_cts
+
 .PHONY: abstract
 abstract:
-	$(MAKE) LEVEL=rfd_lane place
-	$(MAKE) -C $(FLOW_HOME) \
-	    DESIGN_CONFIG=$(CURDIR)/flow/rfd_lane/config.mk \
-	    WORK_HOME=$(CURDIR)/build/flow/rfd_lane \
-	    NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' \
-	    ABSTRACT_SOURCE=3_place CORNERS=slow do-generate_abstract
-	$(MAKE) -C $(FLOW_HOME) \
-	    DESIGN_CONFIG=$(CURDIR)/flow/rfd_lane/config.mk \
-	    WORK_HOME=$(CURDIR)/build/flow/rfd_lane \
-	    NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' \
-	    ABSTRACT_SOURCE=3_place CORNERS=fast do-generate_abstract
+	$(MAKE) LEVEL=rfd_lane cts
+	$(LANE_VIEW) CORNERS=slow    do-generate_abstract
+	$(LANE_VIEW) CORNERS=typical do-generate_abstract
+	$(LANE_VIEW) CORNERS=fast    do-generate_abstract
 
 # ----------------------------------------------------------------------------
 # Sign-off before routing
@@ -78,3 +71,9 @@ abstract:
 .PHONY: early
 early:
 	signoff run signoff/$(LEVEL).toml --early $(RESULTS)/3_place.odb --out build/signoff_early_$(LEVEL)
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+include flow/ci.mk

@@ -3,11 +3,14 @@
 # Timing constraints of rfd_top, modes func and shift
 # ============================================================================
 
-# Sign-off names the mode. The flow times the functional mode.
+# Sign-off names the mode. The flow times the functional mode with scan_en
+# left free, so that the enable's own tree and the shift paths are repaired.
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
+    set flow 0
 } else {
     set mode func
+    set flow 1
 }
 if {$mode ni {func shift}} {
     error "rfd_top.sdc: unknown mode $mode"
@@ -38,10 +41,10 @@ set_clock_uncertainty -hold  10 [all_clocks]
 # Mode
 # ----------------------------------------------------------------------------
 
-if {$mode eq "func"} {
+if {$mode eq "func" && !$flow} {
     # Scan enable is held low in functional operation
     set_case_analysis 0 [get_ports scan_en]
-} else {
+} elseif {$mode eq "shift"} {
     # Scan enable is held high while the chains shift
     set_case_analysis 1 [get_ports scan_en]
 }

@@ -221,8 +221,8 @@ module rfd_reset_x_tb;
     scan_en      = 1'b0;
     #5.0;
 
-    // All resets asserted; the outputs must be known once the minimum
-    // length has passed, whatever the length actually applied
+    // All resets asserted. The outputs must be known once the minimum
+    // length has passed, whatever length is applied.
     core_rst_n   = 1'b0;
     fabric_rst_n = 1'b0;
     reg_rst_n    = 1'b0;
@@ -233,6 +233,7 @@ module rfd_reset_x_tb;
         $display("CHECKING from %0d ps", longint'($realtime * 1000.0));
       end
       begin
+        // Requests idle from just before the first release
         #(reset_length - 1.0);
         cmp_valid = 1'b0;
         pix_ready = 1'b1;

@@ -31,9 +31,14 @@ if {$::env(DESIGN_NAME) eq "rfd_lane"} {
     lassign [master_size fakeram7_128x64] stream_width stream_height
     lassign [master_size fakeram_256x64]  luma_width   luma_height
 
+    # The stream buffer's M4 pins stay on track, so it may sit up to half a
+    # pitch below the north edge
+    set pitch     [microns [[[ord::get_db_tech] findLayer M4] getPitch]]
+    set stream_y  [expr {$pitch * floor(($core_y1 - $stream_height) / $pitch + 1e-6)}]
+
     set sram_slots [list \
-        fakeram7_128x64 $core_x0 [expr {$core_y1 - $stream_height}] MY \
-        fakeram_256x64  $core_x0 $core_y0                           MY]
+        fakeram7_128x64 $core_x0 $stream_y MY \
+        fakeram_256x64  $core_x0 $core_y0  MY]
 
     # Pin spans along the east edge from the south-east corner up, and along
     # the south edge from that corner west. The fit ports take the corner.

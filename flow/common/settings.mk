@@ -13,14 +13,25 @@ export RFD_ROOT = $(PROJECT)
 # Libraries and corners
 # ----------------------------------------------------------------------------
 
-# The first flavour gives the flops and the clock buffers
-export ASAP7_USE_VT = LVT RVT SLVT
+# Synthesis maps to LVT, which also gives the flops and the clock buffers,
+# and RVT. SLVT, allowed on at most a quarter of the cells, is added for the
+# later stages only, where timing repair swaps critical cells to it.
+export ASAP7_USE_VT = LVT RVT
+
+SLVT_LEF       = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+SLVT_SLOW_LIBS = $(subst PLACEHOLDER,SL,$(WC_NLDM_LIB_FILES_T))
+SLVT_FAST_LIBS = $(subst PLACEHOLDER,SL,$(BC_NLDM_LIB_FILES_T))
+SLVT_TYPICAL_LIBS = $(subst PLACEHOLDER,SL,$(TC_NLDM_LIB_FILES_T))
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
 # Synthesis maps at the slow corner. Placement and repair see both corners.
 export CORNER         = WC
 export CORNERS        = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLOW_BLOCK_LIBS)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(FAST_BLOCK_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLVT_SLOW_LIBS) $(ADDITIONAL_LIBS) $(SLOW_BLOCK_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLVT_FAST_LIBS) $(ADDITIONAL_LIBS) $(FAST_BLOCK_LIBS)
+
+# The typical corner serves only the lane's timing view for power at the top
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SLVT_TYPICAL_LIBS) $(ADDITIONAL_LIBS) $(TYPICAL_BLOCK_LIBS)
 
 export LAYER_PARASITICS_FILE = $(FLOW_COMMON)/setup.tcl
 
@@ -51,9 +62,10 @@ export PDN_TCL             = $(FLOW_COMMON)/pdn.tcl
 # Placement
 # ----------------------------------------------------------------------------
 
-export PRE_IO_PLACEMENT_TCL = $(FLOW_COMMON)/io.tcl
-export IO_PLACER_H          = M4
-export IO_PLACER_V          = M5
+export PRE_IO_PLACEMENT_TCL  = $(FLOW_COMMON)/io.tcl
+export IO_PLACER_H           = M4
+export IO_PLACER_V           = M5
+export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/connect.tcl
 
 # ----------------------------------------------------------------------------
 # Clock tree

@@ -12,7 +12,8 @@ export SDC_FILE    = $(PROJECT)/constraints/rfd_lane.sdc
 # Macros
 # ----------------------------------------------------------------------------
 
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
+export ADDITIONAL_LEFS = $(SLVT_LEF) \
+                         $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
                          $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
@@ -22,8 +23,8 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \
 # ----------------------------------------------------------------------------
 
 # Sized from the first synthesis, with 4,227 um2 of cells and 1,063 um2 of
-# SRAM at 52% utilization. The width is a multiple of 0.432 um and the height
-# of 2.16 um, the common pitches of sites, rows and the M4 and M5 tracks, so
-# that the SRAMs and the mirrored copies at the top keep their pins on track.
-export DIE_AREA  = 0 0 113.616 88.560
-export CORE_AREA = 0 0 113.616 88.560
+# SRAM at 52% utilization. The core is the die, in whole sites and rows, and
+# each side is an odd number of half M4 and M5 pitches (0.024 um), so that
+# the pins of the mirrored copies at the top fall on the top's tracks too.
+export DIE_AREA  = 0 0 113.400 89.640
+export CORE_AREA = 0 0 113.400 89.640

@@ -13,22 +13,36 @@ export SDC_FILE    = $(PROJECT)/constraints/rfd_top.sdc
 # ----------------------------------------------------------------------------
 
 # The lane is a hardened block, read by its LEF and per-corner Liberty from
-# the lane's own run.
+# the lane's own run. The front end parses the lane's RTL too, so it needs
+# the luma buffer's Liberty to know that macro, though the top has none.
 LANE_VIEWS = $(PROJECT)/build/flow/rfd_lane/results/asap7/rfd_lane/base
 
 export SYNTH_BLACKBOXES = rfd_lane
-export ADDITIONAL_LEFS  = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
+export ADDITIONAL_LEFS  = $(SLVT_LEF) \
+                          $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
                           $(LANE_VIEWS)/rfd_lane.lef
-export ADDITIONAL_LIBS  = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+export ADDITIONAL_LIBS  = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \
+                          $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 export SLOW_BLOCK_LIBS  = $(LANE_VIEWS)/rfd_lane_slow.lib
 export FAST_BLOCK_LIBS  = $(LANE_VIEWS)/rfd_lane_fast.lib
+export TYPICAL_BLOCK_LIBS = $(LANE_VIEWS)/rfd_lane_typical.lib
 
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# 1.4:1, four lanes of 113.616 by 88.56 um around a 50.976 um column and a
-# 21.6 um band. From the first synthesis, all levels hold 28,530 um2 of cells
-# and SRAM, which is 51.6% of this core.
-export DIE_AREA  = 0 0 278.208 198.720
-export CORE_AREA = 0 0 278.208 198.720
+# 1.4:1, four lanes of 113.4 by 89.64 um around a 52.92 um column and a
+# 20.52 um band. From the first synthesis, all levels hold 28,530 um2 of cells
+# and SRAM, which is 51.0% of this core. The sides follow the lane's rule.
+export DIE_AREA  = 0 0 279.720 199.800
+export CORE_AREA = 0 0 279.720 199.800
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# 692 south pins share the 53 um column, so pins take two layers a side and
+# may stand on neighbouring tracks
+export IO_PLACER_H     = M4 M6
+export IO_PLACER_V     = M5 M7
+export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks

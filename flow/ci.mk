@@ -1,0 +1,44 @@
+# ============================================================================
+# ci.mk
+# Continuous-integration targets
+# ============================================================================
+
+CI          = build/ci
+LANE_PLACED = build/flow/rfd_lane/results/asap7/rfd_lane/base/3_place.odb
+TOP_SYNTH   = build/flow/rfd_top/results/asap7/rfd_top/base/1_2_yosys.v
+
+.PHONY: ci ci-function ci-flow ci-own
+
+ci: ci-function ci-flow ci-own
+	@echo "CI PASS"
+
+# ----------------------------------------------------------------------------
+# Bench, mutants and planted faults
+# ----------------------------------------------------------------------------
+
+ci-function:
+	signoff run signoff/rfd_lane.toml --only lock,design,bench,mutants,faults --out $(CI)/function_rfd_lane
+	signoff run signoff/rfd_top.toml --only lock,design,bench,mutants,faults --out $(CI)/function_rfd_top
+
+# ----------------------------------------------------------------------------
+# Lane through placement, lane views, top synthesis, early sign-off
+# ----------------------------------------------------------------------------
+
+ci-flow:
+	$(MAKE) abstract
+	PLACED_DATABASE=$(LANE_PLACED) openroad -no_init -exit scripts/check_placed.tcl
+	signoff run signoff/rfd_lane.toml --early $(LANE_PLACED) --out $(CI)/early_rfd_lane
+	$(MAKE) LEVEL=rfd_top synth
+	signoff run signoff/rfd_top.toml --early $(TOP_SYNTH) --out $(CI)/early_rfd_top
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+
+# The placed-level check must fail on a lane with a loose supply pin
+ci-own: ci-flow
+	mkdir -p $(CI)/own
+	PLACED_GOOD=$(LANE_PLACED) PLACED_BAD=$(CI)/own/supply_loose.odb \
+	    openroad -no_init -exit tests/cases/own_checks/placed_supply_loose.tcl
+	! PLACED_DATABASE=$(CI)/own/supply_loose.odb openroad -no_init -exit scripts/check_placed.tcl
+	LEVEL=rfd_lane openroad -no_init -exit scripts/check_floorplan.tcl
