@@ -9,7 +9,16 @@ TOP_SYNTH   = build/flow/rfd_top/results/asap7/rfd_top/base/1_2_yosys.v
 
 .PHONY: ci ci-function ci-flow ci-own
 
-ci: ci-function ci-flow ci-own
+# ORFS's own makefile is not safe under make -j, so the flow runs serially
+# while the sign-off function checks run beside it in a second make.
+ci:
+	mkdir -p $(CI)
+	rm -f $(CI)/function.rc
+	( $(MAKE) ci-function > $(CI)/function.log 2>&1; echo $$? > $(CI)/function.rc ) &
+	$(MAKE) ci-own
+	while [ ! -s $(CI)/function.rc ]; do sleep 10; done
+	cat $(CI)/function.log
+	test "$$(cat $(CI)/function.rc)" = 0
 	@echo "CI PASS"
 
 # ----------------------------------------------------------------------------
