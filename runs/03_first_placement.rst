@@ -1,0 +1,50 @@
+==============================================
+Run 03: first placement of both levels
+==============================================
+
+1. Runs
+=======
+
+The lane was placed by ``make place LEVEL=rfd_lane`` and the top by ``make place LEVEL=rfd_top`` at the flow state of commit 55f3e34, the top with the lane's abstract from its placed database. The figures were read from each level's ``3_detailed_place.rpt`` and from ``scripts/check_floorplan.tcl``. Scan flops were not swapped in before placement, so the figures leave out the scan flops' extra delay (about 18 ps a path on ASAP7).
+
+2. Cause and fix
+================
+
+The lane misses by 23 ps. Its worst path runs inside ``rfd_rice_luma``, from a window slot through the code-length select into the bit position, which is the decoder's loop. This is within the goal of -47 ps.
+
+The top's figure of -2,431 ps does not come from its own logic. Both worst paths run into or out of a lane through the lane's timing view: the view gives ``out_data`` a clock-to-output of -2,383 ps at the fast corner and makes ``scan_en`` into the lane a 2.4 ns setup path. The view was written from the placed lane with its port budgets and ideal clocks, so its arcs carry the budgets and not the lane's registers. The top's own worst paths are -8.7 ps into the pass-through stage from ``disp_in_data`` and -2.7 ps inside the intake's fabric side.
+
+The placed lane also left 10,438 supply pins of repair buffers unconnected, which the placed-level check found (``scripts/check_placed.tcl``). Placement now ends with ``global_connect``, and the same check passes on the connected database.
+
+3. Report lines
+===============
+
+The tool's lines are given below::
+
+    rfd_lane  wns max -22.96     tns max -1192.79     hold violation count 181
+    rfd_top   wns max -2430.50   tns max -840119.00   hold violation count 1354
+    rfd_top   -2401.11 slack (VIOLATED)  lane_slot[0].present.lane_unit/out_data[34] -> merge input_beat[34], fast
+    rfd_top      -8.67 slack (VIOLATED)  disp_in_data[398] -> passthrough/disp_out_data[398]
+    check_placed (lane, before the fix)  FAIL supply/pins  10438 supply pins on no net
+
+4. Results
+==========
+
+The floorplan figures of both levels are given in the following table.
+
+==================  =============  =============
+Figure              rfd_lane       rfd_top
+==================  =============  =============
+outline, um         113.4 x 89.6   279.7 x 199.8
+aspect              1.27:1         1.40:1
+utilization         51.6%          52.6%
+SLVT share          0.1%           0.5%
+placed WNS, ps      -23            -2,431
+==================  =============  =============
+
+The top's outline is about 2.1 times the area of the plan's 188 by 134 um, because of the cell count of run 02.
+
+5. Not checked
+==============
+
+The lane's timing view must be rewritten from the lane's registers before the top's figure means anything. No global route was run, so congestion in the central column (R10) is not known. Hold is counted before the clock tree and is not judged.
