@@ -33,8 +33,21 @@ ci-function:
 # Lane through placement, lane views, top synthesis, early sign-off
 # ----------------------------------------------------------------------------
 
+# The top's early check needs the lane's timing views. CI writes them from
+# the placed lane, one corner a session, since the clock tree's timing
+# repair takes longer than the rest of CI.
+CI_LANE_VIEW = $(MAKE) -C $(FLOW_HOME) \
+    DESIGN_CONFIG=$(CURDIR)/flow/rfd_lane/config.mk \
+    WORK_HOME=$(CURDIR)/build/flow/rfd_lane \
+    NUM_CORES=$(NUM_CORES) \
+    DONT_USE_CELLS='$(DONT_USE)' \
+    ABSTRACT_SOURCE=3_place
+
 ci-flow:
-	$(MAKE) abstract
+	$(MAKE) LEVEL=rfd_lane place
+	$(CI_LANE_VIEW) CORNERS=slow    do-generate_abstract
+	$(CI_LANE_VIEW) CORNERS=typical do-generate_abstract
+	$(CI_LANE_VIEW) CORNERS=fast    do-generate_abstract
 	PLACED_DATABASE=$(LANE_PLACED) openroad -no_init -exit scripts/check_placed.tcl
 	signoff run signoff/rfd_lane.toml --early $(LANE_PLACED) --out $(CI)/early_rfd_lane
 	$(MAKE) LEVEL=rfd_top synth
