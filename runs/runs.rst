@@ -58,8 +58,8 @@ Each run that decided something is listed in the following table. Timing is the 
      - 4,184
    * - rfd_top placement (55f3e34)
      - detailed placement
-     - -2,431
-     - -840,119
+     - -76.5 (-2,431 with placed lane views)
+     - -3,352
      - 1,354
      - not run
      - not run

@@ -12,6 +12,9 @@ mkdir -p "$work"
 cd "$root"
 misses=0
 
+# CI places only the lane, so it can leave the top out by LEVELS
+levels=${LEVELS:-rfd_lane rfd_top}
+
 miss() {
     echo "MISS  $*"
     misses=$((misses + 1))
@@ -25,7 +28,7 @@ placed() {
 # Placed levels as they are
 # ----------------------------------------------------------------------------
 
-for level in rfd_lane rfd_top; do
+for level in $levels; do
     log=$work/good_$level.log
     if [ ! -r "$(placed $level)" ]; then
         miss "good $level: no placed database"
@@ -56,6 +59,10 @@ for case_file in "$cases"/*.tcl; do
     settings=$(sed -n 's/^# env: *//p' "$case_file")
     database=$work/$name.odb
 
+    if [[ " $levels " != *" $level "* ]]; then
+        echo "----  $name: not run, $level is not in LEVELS"
+        continue
+    fi
     if [ ! -r "$(placed $level)" ]; then
         miss "$name: no placed $level database"
         continue
