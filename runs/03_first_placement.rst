@@ -12,7 +12,7 @@ The lane was placed by ``make place LEVEL=rfd_lane`` and the top by ``make place
 
 The lane misses by 23 ps. Its worst path runs inside ``rfd_rice_luma``, from a window slot through the code-length select into the bit position, which is the decoder's loop. This is within the goal of -47 ps.
 
-The flow's own report of the top, -2,431 ps, does not come from its logic. Both worst paths run into or out of a lane through the lane's timing view: the view gives ``out_data`` a clock-to-output of -2,383 ps at the fast corner and makes ``scan_en`` into the lane a 2.4 ns setup path. The view was written from the placed lane with its port budgets and ideal clocks, so its arcs carry the budgets and not the lane's registers. The views now come from the lane's clock-tree database, one corner a session (``make abstract``). The same placed top, timed again in a plain STA session at SS with the grade script and those views (log ``timing_ss_place3b``, a session script that is not part of the flow), gives -76.5 ps and -3,352 ps over 223 endpoints. The fit engine holds 143 of them, with its worst path through about 24 stages of the adder that forms the divisor's triple (981 ps against 904 ps required), and the intake 80, at -35 ps at worst. Every clock-crossing bound and every port path has positive slack.
+The flow's own report of the top, -2,431 ps, does not come from its logic. Both worst paths run into or out of a lane through the lane's timing view: the view gives ``out_data`` a clock-to-output of -2,383 ps at the fast corner and makes ``scan_en`` into the lane a 2.4 ns setup path. The view was written from the placed lane, whose clock net had no tree yet, so its arcs counted about 2.4 ns of clock delay inside the lane. The views now come from the lane's clock-tree database, one corner a session (``make abstract``). The same placed top, timed again in a plain STA session at SS with the grade script and those views (log ``timing_ss_place3b``, a session script that is not part of the flow), gives -76.5 ps and -3,352 ps over 223 endpoints. The fit engine holds 143 of them, with its worst path through about 24 stages of the adder that forms the divisor's triple (981 ps against 904 ps required), and the intake 80, at -35 ps at worst. Every clock-crossing bound and every port path has positive slack.
 
 On the lane the worst path runs 21 stages from the window slots through the prefix detection into ``position[3]`` (916 ps against 893 ps required). The flow's post-placement repair brought the lane to -3.2 ps over 9 endpoints.
 
