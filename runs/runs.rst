@@ -65,8 +65,28 @@ Each run that decided something is listed in the following table. Timing is the 
      - not run
      - 24,793 over all levels
 
+The sign-off function and CI runs are given in the following table.
+
+=========================  ==============  ==================================================
+Run                        Commit          Outcome
+=========================  ==============  ==================================================
+so_top_mut                 d66127e         mutants pass, 80% of control mutants, 5 survivors
+so_lane_mut                e1d8567         mutants pass, 95% of control mutants, 2 survivors
+mut_tests/so               74c8f18         mutants pass, 95% of control mutants, 2 survivors
+so_lane_faults             e1d8567         planted fit-loop fault caught
+so_lane_size               32400dc         size passes, 27,420 logic cells
+so_top_size                32400dc         size cannot run without the lane's views
+signoff_early_lane         before ed6bc5b  early fails sdc, no lane port budgets
+early_lane, early_top      ed6bc5b         early passes at both levels
+CI at 55f3e34              55f3e34         stopped, ORFS under make -j2
+CI at 6647776              6647776         stopped by hand in the lane's tree repair
+CI at b876bf5              b876bf5         CI PASS in 17 min
+=========================  ==============  ==================================================
+
 The records are these.
 
 - runs/01_bench_worst_compression.rst: the worst-compression set and the intake's rate.
 - runs/02_synthesis_count.rst: the first cell count against the plan, and the choice of ``LANES``.
 - runs/03_first_placement.rst: the first placement of both levels.
+- runs/04_mutants.rst: mutants, survivors and the tests that caught three of them.
+- runs/05_ci.rst: CI from a clean checkout, and the early checks.
