@@ -1,6 +1,7 @@
 {
   "top": "rfd_top",
   "files": [
+    "rtl/rfd_rice_pkg.sv",
     "rtl/rfd_sync.sv",
     "rtl/rfd_clock_gate.sv",
     "rtl/rfd_sram_128x64.sv",

@@ -1,6 +1,7 @@
 {
   "top": "rfd_lane",
   "files": [
+    "rtl/rfd_rice_pkg.sv",
     "rtl/rfd_clock_gate.sv",
     "rtl/rfd_sram_128x64.sv",
     "rtl/rfd_sram_256x64.sv",
