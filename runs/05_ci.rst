@@ -5,7 +5,7 @@ Run 05: CI from a clean checkout
 1. Runs
 =======
 
-``.ci/run`` was run on fresh clones of the repository with an empty HOME, at commits 55f3e34, 6647776 and b876bf5. The early checks were first run by hand on the placed lane (``signoff_early_lane``) before the lane's configuration had port budgets.
+``.ci/run`` was run on fresh clones of the repository with an empty HOME, at commits 55f3e34, 6647776, b876bf5 and e1e5b88. The early checks were first run by hand on the placed lane (``signoff_early_lane``) before the lane's configuration had port budgets.
 
 2. Cause and fix
 ================
@@ -42,6 +42,7 @@ Commit     Outcome                                     Time
 55f3e34    stopped in the lane floorplan under -j2     4 min
 6647776    stopped by hand in the lane's tree repair   20 min
 b876bf5    CI PASS                                     17 min
+e1e5b88    CI PASS, after the Rice package change      16 min
 =========  ==========================================  ===========
 
 5. Not checked

@@ -81,6 +81,8 @@ early_lane, early_top      ed6bc5b         early passes at both levels
 CI at 55f3e34              55f3e34         stopped, ORFS under make -j2
 CI at 6647776              6647776         stopped by hand in the lane's tree repair
 CI at b876bf5              b876bf5         CI PASS in 17 min
+so_top_pkg, so_lane_pkg    e1e5b88         bench, mutants, fault pass after the package change
+CI at e1e5b88              e1e5b88         CI PASS in 16 min
 =========================  ==============  ==================================================
 
 The records are these.
