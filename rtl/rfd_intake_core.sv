@@ -8,6 +8,7 @@ module rfd_intake_core #(
 ) (
     input  logic         core_clk,
     input  logic         core_reset_n,
+    input  logic         scan_en,
 
     input  logic [3:0]   lane_enable_mask,
     input  logic         lane_enable_write,
@@ -108,8 +109,14 @@ module rfd_intake_core #(
     // FIFO front entry
     // ------------------------------------------------------------------------
 
-    // The front entry is read straight from the FIFO storage, which holds
-    // still from its write until the entry is taken.
+    // The front entry is a register ahead of the FIFO, so that the decision
+    // on it starts from flops rather than from the FIFO's read multiplexer.
+    // It is refilled in the cycle its entry is taken.
+
+    logic         stage_valid;
+    logic         stage_load;
+    logic         stage_clock;
+    logic [140:0] stage_entry;
 
     logic         front_valid;
     logic         front_drop;
@@ -123,17 +130,38 @@ module rfd_intake_core #(
     logic         front_payload;
     logic         front_taken;
 
-    assign front_valid   = fifo_valid;
-    assign front_drop    = fifo_entry[140];
-    assign front_header  = fifo_entry[139];
-    assign front_chroma  = fifo_entry[138];
-    assign front_last    = fifo_entry[137];
-    assign front_lane    = fifo_entry[136:135];
-    assign front_tile    = fifo_entry[134:128];
-    assign front_data    = fifo_entry[127:0];
+    assign stage_load = run && fifo_valid && (!stage_valid || front_taken);
+    assign fifo_read  = stage_load;
+
+    always_ff @(posedge core_clk) begin
+        if (clear) begin
+            stage_valid <= 1'b0;
+        end else if (run) begin
+            stage_valid <= stage_load || (stage_valid && !front_taken);
+        end
+    end
+
+    rfd_clock_gate stage_gate (
+        .clock       (core_clk),
+        .enable      (stage_load),
+        .scan_en     (scan_en),
+        .gated_clock (stage_clock)
+    );
+
+    always_ff @(posedge stage_clock) begin
+        stage_entry <= fifo_entry;
+    end
+
+    assign front_valid   = stage_valid;
+    assign front_drop    = stage_entry[140];
+    assign front_header  = stage_entry[139];
+    assign front_chroma  = stage_entry[138];
+    assign front_last    = stage_entry[137];
+    assign front_lane    = stage_entry[136:135];
+    assign front_tile    = stage_entry[134:128];
+    assign front_data    = stage_entry[127:0];
     assign front_fifo    = {front_lane, front_chroma};
     assign front_payload = front_valid && !front_drop && !front_header;
-    assign fifo_read     = front_taken;
 
     // ------------------------------------------------------------------------
     // Substream state of the front entry's FIFO

@@ -31,6 +31,7 @@ module rfd_merge #(
     localparam int BEAT_BITS = 137;
 
     typedef logic [BEAT_BITS-1:0] beat_t;
+    typedef logic [BEAT_BITS+1:0] sent_t;
 
     // The nearest requesting lane after the last one served, and whether any
     function automatic logic [2:0] round_robin(input logic [3:0] request, input logic [1:0] last);
@@ -55,10 +56,14 @@ module rfd_merge #(
     logic [2:0] choice_kept;
     logic [2:0] choice_sent;
     beat_t      candidate;
-    logic       load;
     logic       send;
     logic [3:0] pop;
     logic       transfer;
+    logic [1:0] held;
+    logic       write_slot;
+    logic       read_slot;
+    sent_t      output_entry [2];
+    sent_t      output_beat;
     logic [3:0] completes;
 
     // ------------------------------------------------------------------------
@@ -150,14 +155,14 @@ module rfd_merge #(
     assign candidate = head[grant];
 
     // ------------------------------------------------------------------------
-    // Output register
+    // Output buffer
     // ------------------------------------------------------------------------
 
-    // pix_ready only picks between outcomes prepared from registers: the
-    // output register takes the chosen beat or holds, and the next choice
-    // is the one made for that outcome.
-    assign load     = !pix_valid || pix_ready;
-    assign send     = load && granted;
+    // A beat is sent into the two-entry output buffer whenever it holds at
+    // most one, which is known from registers alone. pix_ready therefore
+    // reaches only the buffer's read side, and one entry of room keeps the
+    // output at a beat a cycle while pix_ready stays high.
+    assign send     = granted && held != 2'd2;
     assign transfer = pix_valid && pix_ready;
 
     always_comb begin
@@ -168,36 +173,57 @@ module rfd_merge #(
 
     always_ff @(posedge core_clk) begin
         if (!core_reset_n) begin
-            pix_valid  <= 1'b0;
-            pix_tile   <= 7'd0;
-            pix_lane   <= 2'd0;
-            pix_chroma <= 1'b0;
-            pix_last   <= 1'b0;
-            last_lane  <= 2'(LANES - 1);
-            granted    <= 1'b0;
-            grant      <= 2'(LANES - 1);
+            last_lane <= 2'(LANES - 1);
+            granted   <= 1'b0;
+            grant     <= 2'(LANES - 1);
+        end else if (send) begin
+            last_lane        <= grant;
+            {granted, grant} <= choice_sent;
         end else begin
-            if (load) begin
-                pix_valid <= granted;
-            end
-            if (send) begin
-                pix_tile         <= candidate[134:128];
-                pix_lane         <= grant;
-                pix_chroma       <= candidate[135];
-                pix_last         <= candidate[136];
-                last_lane        <= grant;
-                {granted, grant} <= choice_sent;
-            end else begin
-                {granted, grant} <= choice_kept;
-            end
+            {granted, grant} <= choice_kept;
         end
     end
 
+    for (genvar slot = 0; slot < 2; slot++) begin : output_slot
+        logic  slot_clock;
+        sent_t stored;
+
+        rfd_clock_gate slot_gate (
+            .clock       (core_clk),
+            .enable      (send && write_slot == 1'(slot)),
+            .scan_en     (scan_en),
+            .gated_clock (slot_clock)
+        );
+
+        always_ff @(posedge slot_clock) begin
+            stored <= {grant, candidate};
+        end
+
+        assign output_entry[slot] = stored;
+    end
+
     always_ff @(posedge core_clk) begin
-        if (send) begin
-            pix_data <= candidate[127:0];
+        if (!core_reset_n) begin
+            held       <= 2'd0;
+            write_slot <= 1'b0;
+            read_slot  <= 1'b0;
+            pix_valid  <= 1'b0;
+        end else begin
+            held       <= held + 2'(send) - 2'(transfer);
+            write_slot <= write_slot ^ send;
+            read_slot  <= read_slot ^ transfer;
+            pix_valid  <= held + 2'(send) - 2'(transfer) != 2'd0;
         end
     end
+
+    // The buffer entries have no reset, so the beat's fields other than
+    // pix_data read zero while pix_valid is low
+    assign output_beat = output_entry[read_slot];
+    assign pix_data    = output_beat[127:0];
+    assign pix_tile    = pix_valid ? output_beat[134:128] : 7'd0;
+    assign pix_chroma  = pix_valid && output_beat[135];
+    assign pix_last    = pix_valid && output_beat[136];
+    assign pix_lane    = pix_valid ? output_beat[138:137] : 2'd0;
 
     // ------------------------------------------------------------------------
     // Completed tiles

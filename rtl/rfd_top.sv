@@ -145,6 +145,7 @@ module rfd_top #(
         .core_clk            (core_clk),
         .fabric_reset_n      (fabric_path_reset_n),
         .core_reset_n        (core_path_reset_n),
+        .scan_en             (scan_en),
         .cmp_valid           (cmp_valid),
         .cmp_ready           (cmp_ready),
         .cmp_data            (cmp_data),
