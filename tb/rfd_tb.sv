@@ -1338,13 +1338,18 @@ module rfd_tb;
     reset_end(core, fabric, register);
   endtask
 
+  // A netlist starts its flops at any value, and the design's assertions
+  // hold only once the resets have reached them. They are switched on at
+  // the end of the power-up reset.
   task automatic power_up(input real length_ns);
+    $assertoff(0, dut);
     core_rst_n   = 1'b0;
     fabric_rst_n = 1'b0;
     reg_rst_n    = 1'b0;
     reg_abandon  = 1'b1;
     model_path_reset(1'b1);
     #(length_ns);
+    $asserton(0, dut);
     reg_rst_n   = 1'b1;
     reg_abandon = 1'b0;
     #(random_ns(0.0, 3.0));
