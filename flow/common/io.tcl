@@ -13,6 +13,58 @@ proc span {edge from to} {
     return [format "%s:%.3f-%.3f" $edge $from $to]
 }
 
+# The pin placer blocks only the tracks under a supply strap, and a pin on
+# the next track may still come within the strap's spacing (a 2 nm short and
+# a spacing miss on M5 at the lane's south edge). Pins on a layer that has
+# straps reaching an edge keep this clearance from them.
+proc strap_exclusions {edge layers clearance} {
+    set block [ord::get_db_block]
+    set die   [$block getDieArea]
+    set reach [expr {[$block getDbUnitsPerMicron] * 1.0}]
+    set spans {}
+    foreach net {VDD VSS} {
+        foreach swire [[$block findNet $net] getSWires] {
+            foreach wire [$swire getWires] {
+                if {[$wire isVia] || [[$wire getTechLayer] getName] ni $layers} {
+                    continue
+                }
+                switch -- $edge {
+                    bottom { set touches [expr {[$wire yMin] <= [$die yMin] + $reach}] }
+                    top    { set touches [expr {[$wire yMax] >= [$die yMax] - $reach}] }
+                    left   { set touches [expr {[$wire xMin] <= [$die xMin] + $reach}] }
+                    right  { set touches [expr {[$wire xMax] >= [$die xMax] - $reach}] }
+                }
+                if {!$touches} {
+                    continue
+                }
+                if {$edge in {bottom top}} {
+                    lappend spans [list [microns [$wire xMin]] [microns [$wire xMax]]]
+                } else {
+                    lappend spans [list [microns [$wire yMin]] [microns [$wire yMax]]]
+                }
+            }
+        }
+    }
+    # Neighbouring straps give one span
+    set merged {}
+    foreach item [lsort -real -index 0 [lsort -unique $spans]] {
+        lassign $item from to
+        set from [expr {$from - $clearance}]
+        set to   [expr {$to + $clearance}]
+        if {[llength $merged] && $from <= [lindex $merged end 1]} {
+            lset merged end 1 [expr {max([lindex $merged end 1], $to)}]
+        } else {
+            lappend merged [list $from $to]
+        }
+    }
+
+    set arguments {}
+    foreach item $merged {
+        lappend arguments -exclude [span $edge {*}$item]
+    }
+    return $arguments
+}
+
 # ----------------------------------------------------------------------------
 # rfd_lane
 # ----------------------------------------------------------------------------
@@ -26,6 +78,10 @@ if {$::env(DESIGN_NAME) eq "rfd_lane"} {
         -pin_names [port_names {out_*}]
     set_io_pin_constraint -region [span bottom {*}$control_span] \
         -pin_names [port_names {core_clk core_rst_n scan_*}]
+
+    set exclusions [strap_exclusions bottom M5 0.060]
+    puts "io: [expr {[llength $exclusions] / 2}] spans of the south edge kept clear of M5 straps"
+    set ::env(PLACE_PINS_ARGS) [concat [env_var_or_empty PLACE_PINS_ARGS] $exclusions]
 }
 
 # ----------------------------------------------------------------------------
@@ -35,7 +91,7 @@ if {$::env(DESIGN_NAME) eq "rfd_lane"} {
 # The lanes cover every layer that carries signals, so the pins of each side
 # lie in the column or the band where that side meets it.
 if {$::env(DESIGN_NAME) eq "rfd_top"} {
-    set middle [expr {($core_y0 + $core_y1) / 2}]
+    set middle [expr {($die_y0 + $die_y1) / 2}]
 
     set_io_pin_constraint -region [span bottom $column_x0 $column_x1] \
         -pin_names [port_names {cmp_* disp_in_*}]
@@ -49,4 +105,11 @@ if {$::env(DESIGN_NAME) eq "rfd_top"} {
         -pin_names [port_names {core_clk}]
     set_io_pin_constraint -region [span left $band_y0 $band_y1] \
         -pin_names [port_names {reg_* fabric_clk core_rst_n fabric_rst_n scan_*}]
+
+    set exclusions {}
+    foreach {edge layers} {bottom {M5 M7} top {M5 M7} left M6 right M6} {
+        lappend exclusions {*}[strap_exclusions $edge $layers 0.060]
+    }
+    puts "io: [expr {[llength $exclusions] / 2}] spans of the edges kept clear of supply straps"
+    set ::env(PLACE_PINS_ARGS) [concat [env_var_or_empty PLACE_PINS_ARGS] $exclusions]
 }

@@ -30,17 +30,29 @@ if {$::env(DESIGN_NAME) eq "rfd_top"} {
 }
 
 # ----------------------------------------------------------------------------
+# South row
+# ----------------------------------------------------------------------------
+
+# pdngen makes no vias to a rail that lies on the die's south edge, so the
+# cells of a row there were left off VSS (PSM-0069). That row stays empty.
+foreach row [[ord::get_db_block] getRows] {
+    if {[[$row getBBox] yMin] == [$die yMin]} {
+        odb::dbRow_destroy $row
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Check and report
 # ----------------------------------------------------------------------------
 
 # place_macro moves a macro onto the tracks, which must not push it past the
-# core's edge
+# die's edge
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} {
         set box [$inst getBBox]
-        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
-            [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-            error "[$inst getName] lies outside the core"
+        if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] ||
+            [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+            error "[$inst getName] lies outside the die"
         }
         puts [format "macro %-40s %-18s %-4s %9.3f %9.3f %9.3f %9.3f %s" \
             [$inst getName] [[$inst getMaster] getName] [$inst getOrient] \

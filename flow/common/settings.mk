@@ -68,6 +68,10 @@ export PDN_TCL             = $(FLOW_COMMON)/pdn.tcl
 # Placement
 # ----------------------------------------------------------------------------
 
+# Repair aims 15% inside the 75 ps slew limit. Aimed at the limit itself,
+# the routed lane came out up to 81 ps at FF once extracted.
+export SLEW_MARGIN = 15
+
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_COMMON)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_COMMON)/io.tcl
 export IO_PLACER_H                   = M4
@@ -78,11 +82,18 @@ export POST_DETAIL_PLACE_TCL         = $(FLOW_COMMON)/connect.tcl
 # Clock tree
 # ----------------------------------------------------------------------------
 
+# Each clock pin gets its input buffer before the tree is built
+export PRE_CTS_TCL            = $(FLOW_COMMON)/clock_input.tcl
+
 # The SDC is read again after the tree, under a name that outlives SDC_FILE
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_COMMON)/cts.tcl
 export RFD_SDC_FILE           = $(SDC_FILE)
 export HOLD_SLACK_MARGIN      = 15
+
+# The routed lane read 6 ps worse at sign-off than the flow's repair at
+# global route had left it, so setup is repaired to 10 ps of margin
+export SETUP_SLACK_MARGIN     = 10
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -15,7 +15,7 @@ export SDC_FILE    = $(PROJECT)/constraints/rfd_top.sdc
 # The lane is a hardened block, read by its LEF and per-corner Liberty from
 # the lane's own run. The front end parses the lane's RTL too, so it needs
 # the luma buffer's Liberty to know that macro, though the top has none.
-LANE_VIEWS = $(PROJECT)/build/flow/rfd_lane/results/asap7/rfd_lane/base
+LANE_VIEWS ?= $(PROJECT)/build/flow/rfd_lane/results/asap7/rfd_lane/base
 
 export SYNTH_BLACKBOXES = rfd_lane
 export ADDITIONAL_LEFS  = $(SLVT_LEF) \
@@ -45,11 +45,13 @@ export ABC_AREA = 1
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# 1.4:1, four lanes of 113.4 by 89.64 um around a 52.92 um column and a
-# 20.52 um band. From the first synthesis, all levels hold 28,530 um2 of cells
-# and SRAM, which is 51.0% of this core. The sides follow the lane's rule.
-export DIE_AREA  = 0 0 279.720 199.800
-export CORE_AREA = 0 0 279.720 199.800
+# Four lanes of 113.4 by 89.64 um around a 73.224 um column and a 24.84 um
+# band. The first outline (52.92 and 20.52 um) left the top's own rows 74%
+# full at placement and 83% after the tree, where the intake's cells could
+# no longer be legalized (DPL-0036). These rows hold 20,200 um2, and all
+# levels about 54% of the die. The sides follow the lane's rule.
+export DIE_AREA  = 0 0 300.024 204.120
+export CORE_AREA = 0 0 300.024 204.120
 
 # ----------------------------------------------------------------------------
 # Placement
