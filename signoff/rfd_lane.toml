@@ -6,10 +6,14 @@
 include = "signoff/rfd_lane.limits.toml"
 design  = "designs/rfd_lane.json"
 
+# The build folder of the flow, which -D build=... moves for a trial run
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/rfd_lane/results/asap7/rfd_lane/base/1_2_yosys.v"
-odb   = "build/flow/rfd_lane/results/asap7/rfd_lane/base/6_final.odb"
-gds   = "build/flow/rfd_lane/results/asap7/rfd_lane/base/6_final.gds"
+synth = "$build/rfd_lane/results/asap7/rfd_lane/base/1_2_yosys.v"
+odb   = "$build/rfd_lane/results/asap7/rfd_lane/base/6_final.odb"
+gds   = "$build/rfd_lane/results/asap7/rfd_lane/base/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -7,10 +7,16 @@ include  = "signoff/rfd_top.limits.toml"
 design   = "design.json"
 patience = 3
 
+# The build folders of the flow, which -D build=... and -D lane=... move
+# for a trial run
+[vars]
+build = "build/flow"
+lane  = "build/flow/rfd_lane"
+
 [files]
-synth = "build/flow/rfd_top/results/asap7/rfd_top/base/1_2_yosys.v"
-odb   = "build/flow/rfd_top/results/asap7/rfd_top/base/6_final.odb"
-gds   = "build/flow/rfd_top/results/asap7/rfd_top/base/6_final.gds"
+synth = "$build/rfd_top/results/asap7/rfd_top/base/1_2_yosys.v"
+odb   = "$build/rfd_top/results/asap7/rfd_top/base/6_final.odb"
+gds   = "$build/rfd_top/results/asap7/rfd_top/base/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -38,9 +44,9 @@ model = ["rtl/sram/fakeram_256x64.sv"]
 
 [[macro]]
 name = "rfd_lane"
-lef  = "build/flow/rfd_lane/results/asap7/rfd_lane/base/rfd_lane.lef"
-gds  = "build/flow/rfd_lane/results/asap7/rfd_lane/base/6_final.gds"
-lib  = { slow = "build/flow/rfd_lane/results/asap7/rfd_lane/base/rfd_lane_slow.lib", typical = "build/flow/rfd_lane/results/asap7/rfd_lane/base/rfd_lane_typical.lib", fast = "build/flow/rfd_lane/results/asap7/rfd_lane/base/rfd_lane_fast.lib" }
+lef  = "$lane/results/asap7/rfd_lane/base/rfd_lane.lef"
+gds  = "$lane/results/asap7/rfd_lane/base/6_final.gds"
+lib  = { slow = "$lane/results/asap7/rfd_lane/base/rfd_lane_slow.lib", typical = "$lane/results/asap7/rfd_lane/base/rfd_lane_typical.lib", fast = "$lane/results/asap7/rfd_lane/base/rfd_lane_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # Scan
