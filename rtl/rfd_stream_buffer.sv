@@ -196,8 +196,10 @@ module rfd_stream_buffer (
     // an empty one differ. Records hold the tile slot and the end pointer.
     // The prefetch word belongs to the head record or, once that record has
     // been read to its end, to the record after it. A read is issued only
-    // while no read is pending and the prefetch is empty or being taken, so
-    // one entry holds every read and the refill runs at a word in two cycles.
+    // while no read is pending and the prefetch is empty, so one entry holds
+    // every read and the refill runs at a word in three cycles. A read issued
+    // as the entry is taken would put the decoder's word_ready on the SRAM
+    // address, 830 ps of logic through four units.
 
     for (genvar f = 0; f < 2; f++) begin : fifo
         localparam logic [6:0] BASE = (f == LUMA) ? 7'd0 : 7'd80;
@@ -289,7 +291,7 @@ module rfd_stream_buffer (
                                                                         : (commit_pointer[6:0] <= fetch_pointer[6:0]);
         assign pending_here   = read_pending && (read_chroma == 1'(f));
         assign stored_head    = entry_full && !entry_ahead;
-        assign room           = !pending_here && (!entry_full || pop);
+        assign room           = !pending_here && !entry_full;
 
         assign refill_request[f] = fetch_present && !fetch_finished && committed && room;
         assign refill_address[f] = fetch_pointer[6:0];
