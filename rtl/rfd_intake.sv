@@ -10,7 +10,6 @@ module rfd_intake #(
     input  logic         core_clk,
     input  logic         fabric_reset_n,
     input  logic         core_reset_n,
-    input  logic         scan_en,
 
     input  logic         cmp_valid,
     output logic         cmp_ready,
@@ -130,7 +129,6 @@ module rfd_intake #(
     ) core (
         .core_clk               (core_clk),
         .core_reset_n           (core_reset_n),
-        .scan_en                (scan_en),
         .lane_enable_mask       (lane_enable_mask),
         .lane_enable_write      (lane_enable_write),
         .lane_enable_pending    (lane_enable_pending),

@@ -8,7 +8,6 @@ module rfd_intake_core #(
 ) (
     input  logic         core_clk,
     input  logic         core_reset_n,
-    input  logic         scan_en,
 
     input  logic [3:0]   lane_enable_mask,
     input  logic         lane_enable_write,
@@ -115,7 +114,6 @@ module rfd_intake_core #(
 
     logic         stage_valid;
     logic         stage_load;
-    logic         stage_clock;
     logic [140:0] stage_entry;
 
     logic         front_valid;
@@ -141,15 +139,10 @@ module rfd_intake_core #(
         end
     end
 
-    rfd_clock_gate stage_gate (
-        .clock       (core_clk),
-        .enable      (stage_load),
-        .scan_en     (scan_en),
-        .gated_clock (stage_clock)
-    );
-
-    always_ff @(posedge stage_clock) begin
-        stage_entry <= fifo_entry;
+    always_ff @(posedge core_clk) begin
+        if (stage_load) begin
+            stage_entry <= fifo_entry;
+        end
     end
 
     assign front_valid   = stage_valid;

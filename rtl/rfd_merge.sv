@@ -8,7 +8,6 @@ module rfd_merge #(
 ) (
     input  logic         core_clk,
     input  logic         core_reset_n,
-    input  logic         scan_en,
 
     input  logic [3:0]   out_valid,
     input  logic [511:0] out_data,
@@ -96,18 +95,12 @@ module rfd_merge #(
             end
 
             for (genvar slot = 0; slot < 2; slot++) begin : buffer_entry
-                logic  entry_clock;
                 beat_t stored;
 
-                rfd_clock_gate entry_gate (
-                    .clock       (core_clk),
-                    .enable      (input_valid && write_pointer == 1'(slot)),
-                    .scan_en     (scan_en),
-                    .gated_clock (entry_clock)
-                );
-
-                always_ff @(posedge entry_clock) begin
-                    stored <= input_beat;
+                always_ff @(posedge core_clk) begin
+                    if (input_valid && write_pointer == 1'(slot)) begin
+                        stored <= input_beat;
+                    end
                 end
 
                 assign entry[slot] = stored;
@@ -185,18 +178,12 @@ module rfd_merge #(
     end
 
     for (genvar slot = 0; slot < 2; slot++) begin : output_slot
-        logic  slot_clock;
         sent_t stored;
 
-        rfd_clock_gate slot_gate (
-            .clock       (core_clk),
-            .enable      (send && write_slot == 1'(slot)),
-            .scan_en     (scan_en),
-            .gated_clock (slot_clock)
-        );
-
-        always_ff @(posedge slot_clock) begin
-            stored <= {grant, candidate};
+        always_ff @(posedge core_clk) begin
+            if (send && write_slot == 1'(slot)) begin
+                stored <= {grant, candidate};
+            end
         end
 
         assign output_entry[slot] = stored;

@@ -145,7 +145,6 @@ module rfd_top #(
         .core_clk            (core_clk),
         .fabric_reset_n      (fabric_path_reset_n),
         .core_reset_n        (core_path_reset_n),
-        .scan_en             (scan_en),
         .cmp_valid           (cmp_valid),
         .cmp_ready           (cmp_ready),
         .cmp_data            (cmp_data),
@@ -270,7 +269,6 @@ module rfd_top #(
     ) merge (
         .core_clk      (core_clk),
         .core_reset_n  (core_path_reset_n),
-        .scan_en       (scan_en),
         .out_valid     (out_valid),
         .out_data      (out_data),
         .out_tile      (out_tile),
