@@ -52,21 +52,21 @@ The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and the thr
 4.1 Intake
 ----------
 
-The fabric side of ``rfd_intake`` registers each beat, assigns each header to a lane, keeps the open state of each slot's two substreams, and drives ``cmp_space``. An 8-entry asynchronous FIFO carries the beats to core_clk with their lane and a drop flag. The core side writes each header into the 128x64 header SRAM at its slot, reads it back when a substream starts, makes each substream exactly as long as its header states, and passes start markers, data words and end markers to the lanes at up to one 64-bit word a cycle for each lane.
+The fabric side of ``rfd_intake`` registers each beat, assigns each header to a lane, keeps the open state of each slot's two substreams, and drives ``cmp_space``. An 8-entry asynchronous FIFO carries the beats to core_clk with their lane and a drop flag. The core side takes the FIFO's front entry into a register, so that its decision starts from flops, and refills that register in the cycle its entry is taken. It writes each header into the 128x64 header SRAM at its slot, reads it back when a substream starts, makes each substream exactly as long as its header states, and passes start markers, data words and end markers to the lanes at up to one 64-bit word a cycle for each lane.
 
 The fabric side computes ``cmp_space`` from the beats it has accepted for each lane FIFO and from Gray-coded counts of the words and records that the core side has freed. Words dropped by length enforcement are freed at once, so an overlong substream never blocks a FIFO.
 
 4.2 Lane
 --------
 
-Each lane holds a 128x64 stream buffer split into a luma FIFO of 80 words and a chroma FIFO of 48 words, with eight substream records each. The luma decoder reads two Rice codes a cycle with separate states for even and odd columns. The luma reconstruction predicts from the row above, writes 2x2-averaged luma into the 256x64 luma buffer, which holds three tiles of 80 words, and sends the samples to the output packer. The chroma decoder reads one code a cycle, Cb and Cr alternating. The chroma reconstruction predicts each sample from averaged luma with the block's alpha and beta, accumulates the six sums of the block, and asks the fit engine for the next block's parameters.
+Each lane holds a 128x64 stream buffer split into a luma FIFO of 80 words and a chroma FIFO of 48 words, with eight substream records each. Each FIFO refills a one-word prefetch entry only once it is empty, at one word in three cycles, so that no decoder's ready signal reaches the SRAM address. The luma decoder reads two Rice codes a cycle with separate states for even and odd columns. The luma reconstruction predicts from the row above, writes 2x2-averaged luma into the 256x64 luma buffer, which holds three tiles of 80 words, and sends the samples to the output packer. The chroma decoder reads one code a cycle, Cb and Cr alternating. The chroma reconstruction predicts each sample from averaged luma with the block's alpha and beta, accumulates the six sums of the block, and asks the fit engine for the next block's parameters.
 
 Past the end of a substream the stream buffer supplies zero words, so the last codes of a tile decode without waiting for the next tile. After a tile's last code the decoder drops the rest of its substream, so a corrupt tile stays inside its own tile.
 
 4.3 Fit engine and merge
 ------------------------
 
-The fit engine takes one request a cycle from the lanes in round-robin order and solves alpha and beta for Cb and Cr in a fixed pipeline. The merge holds two beats for each lane, returns a credit for each beat that it sends, and puts one beat a cycle on the pixel output in round-robin order.
+The fit engine takes one request a cycle from the lanes in round-robin order and solves alpha and beta for Cb and Cr in a fixed pipeline. The merge holds two beats for each lane, returns a credit for each beat that it sends, and puts one beat a cycle on the pixel output in round-robin order. A beat goes into a two-entry output buffer whenever that buffer holds at most one, so ``pix_ready`` reaches only the buffer's read side.
 
 4.4 Units
 ---------
@@ -114,7 +114,7 @@ The bound is 20 cycles. With four requests in one cycle the last waits three cyc
 5.2 Bandwidth
 -------------
 
-Four lanes at 1,136 cycles a tile put out 0.85 beats a cycle against the one beat a cycle of the pixel output. The stream buffer's single port carries each word twice, once written and once read, against 64 bits a cycle. The fabric carries 128 bits a cycle against the four lanes' demand. The worst compression at which a lane holds 1,170 cycles a tile is 1.17:1, which is at most 205 payload beats for each tile. The bench's ``worst`` run sends 16 noise tiles of 190 to 205 beats (1.17 to 1.26:1) and measures 1,135 cycles a tile. At this compression the intake, which takes about 0.73 beats a fabric cycle with beats of random lanes, limits the four lanes before the stream buffer's port does. Tiles of 248 to 263 beats (0.91 to 0.97:1) took 1,352 cycles a tile.
+Four lanes at 1,136 cycles a tile put out 0.85 beats a cycle against the one beat a cycle of the pixel output. The stream buffer's single port carries each word twice, once written and once read, against 64 bits a cycle. The fabric carries 128 bits a cycle against the four lanes' demand. The worst compression at which a lane holds 1,170 cycles a tile is 1.17:1, which is at most 205 payload beats for each tile. The bench's ``worst`` run sends 16 noise tiles of 190 to 205 beats (1.17 to 1.26:1) and measures 1,163 cycles a tile, 7 cycles inside the limit. At this compression the prefetch refill at one word in three cycles and the intake, which takes about 0.73 beats a fabric cycle with beats of random lanes, both bound the lanes. Tiles of 248 to 263 beats (0.91 to 0.97:1) took 1,352 cycles a tile.
 
 6. Floorplan
 ============
@@ -122,7 +122,7 @@ Four lanes at 1,136 cycles a tile put out 0.85 beats a cycle against the one bea
 6.1 Outline
 -----------
 
-The block is a rectangle 1.4 times as wide as it is high, with a starting utilization of 52% counted over all levels. The outline is fixed at RTL freeze. From the plan's 50,000 placed cells (about 8,600 um2 with scan flops) and 4,600 um2 of SRAM, 52% gives a core of about 188 by 134 um. The quadrant and channel sizes are set from the measured areas of the first synthesis.
+The block is a rectangle 1.4 times as wide as it is high, with a starting utilization of 52% counted over all levels. The outline is fixed at RTL freeze. From the plan's 50,000 placed cells (about 8,600 um2 with scan flops) and 4,600 um2 of SRAM, 52% gives a core of about 188 by 134 um. The quadrant and channel sizes are set from the measured areas of the first synthesis. The lane is 113.4 by 89.64 um. The top's column is 73.224 um wide and its band 24.84 um high, which gives a die of 300.024 by 204.12 um (1.47:1). A narrower column of 52.92 um and band of 20.52 um left the top's own rows 83% full after the clock tree, where legalization failed.
 
 6.2 Top
 -------
@@ -138,7 +138,7 @@ east         ``pix_*``
 west         ``reg_*``, clocks, resets, ``scan_*``
 ===========  ==============================================================
 
-The column carries the 544 pass-through wires, the payload and credit wires of the north lanes and their fit wires. In a 48 um column, M3, M5 and M7 give about 3,100 vertical tracks, of which about 1,800 remain after straps and the router's derating, against about 1,100 wires. The lanes' fit ports sit at the corners nearest the engine.
+The column carries the 544 pass-through wires, the payload and credit wires of the north lanes and their fit wires. In the plan's 48 um column, M3, M5 and M7 give about 3,100 vertical tracks, of which about 1,800 remain after straps and the router's derating, against about 1,100 wires. The lanes' fit ports sit at the corners nearest the engine.
 
 6.3 Lane
 --------
@@ -150,14 +150,14 @@ The lane's pins are on its east and south edges, with the fit ports at the south
 
 Signals route on M1 to M7. Every clock net from a root to the last stage before the flops routes on M6 and M7, apart from pin access. The core_clk root is at the middle of the west edge, and its trunk runs to the centre and from there to the four lane clock pins and to the top's own sinks. The top's tree is balanced against each lane's insertion delay from the lane's timing view. The clock slew limit is 45 ps and the data slew limit 75 ps at every corner.
 
-The lane's grid has M1 and M2 rails and M5, M6 and M7 straps, with its supply pins on M7. The top's grid has the same lower layers in the channels and an M8 and M9 mesh fed from bumps at a 40 um pitch, each bump given to the IR analysis as source points over its pad footprint on M9. The static drop of 2% is split into 1.6% at the top and 0.4% in the lane. The SRAMs count 3 mW (256x64) and 2 mW (128x64) at full rate, and each lane counts at the top with the power of its own run.
+The lane's grid has M1 and M2 rails, M5 straps at 2.7 um, M6 straps at 5.4 um and M7 straps at 5.4 um, with its supply pins on M7. Over each SRAM, M5 straps at 1.08 um reach the macro's M4 supply bars. The row on the south edge of each level is left empty, since pdngen gives the rail on the die's edge no vias. The top's grid has the same lower layers in the channels and an M8 and M9 mesh fed from bumps at a 40 um pitch, each bump given to the IR analysis as source points over its pad footprint on M9. The static drop of 2% is split into 1.6% at the top and 0.4% in the lane. The SRAMs count 3 mW (256x64) and 2 mW (128x64) at full rate, and each lane counts at the top with the power of its own run.
 
 LVT is the main flavour. SLVT is allowed on at most 25% of cells.
 
 8. Scan
 =======
 
-Each lane has four chains. The top splits its own flops into 16 segments, and chain i runs from ``scan_in[i]`` through top segment i and, where lane i/4 exists, that lane's chain i mod 4, to ``scan_out[i]``. The top segment lengths are derived from ``LANES`` so that all 16 chains have equal length within one flop. A lockup latch sits at every change of clock tree along a chain, including each entry into a lane. Clock gates are ASAP7 ICG cells behind ``rfd_clock_gate``, with SE tied to ``scan_en``. The pass-through flops are on the chains, and no chain ends on a synchronizer's first stage.
+Each lane has four chains. The top splits its own flops into 16 segments, and chain i runs from ``scan_in[i]`` through top segment i and, where lane i/4 exists, that lane's chain i mod 4, to ``scan_out[i]``. The top segment lengths are derived from ``LANES`` so that all 16 chains have equal length within one flop. A lockup latch sits at every change of clock tree along a chain, including each entry into a lane. Clock gates are ASAP7 ICG cells behind ``rfd_clock_gate``, with SE tied to ``scan_en``. They stand in the lane only. The top loads its beat buffers through enables, since the tree builder gave gated branches 230 ps less latency than the free flops that it had balanced against the lanes. The pass-through flops are on the chains, and no chain ends on a synchronizer's first stage.
 
 Every flop is replaced by the SDFH scan flop of its drive before placement, and the chains are stitched by location after the first global placement. SDFH has only an inverted output, so a chain inverts once at each flop. Within a segment the flops of one clock are kept together in the order fabric_clk, reg_clk, core_clk, so a top segment changes clock tree at most twice before it enters its lane. The stitched lengths are given in the following table.
 
