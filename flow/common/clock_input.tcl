@@ -5,7 +5,8 @@
 
 # The port's driver (BUFx2 in the limits) sees only the short wire to a
 # strong buffer at the pin. Without it, the driver reached the tree's root
-# 83 um inside the lane and broke the slew limit there (115 ps at SS).
+# 83 um inside the lane and broke the slew limit there (115 ps at SS). The
+# buffer is inserted after the tree, which it would otherwise stop.
 set block [ord::get_db_block]
 set inside 1.0
 

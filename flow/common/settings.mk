@@ -82,9 +82,6 @@ export POST_DETAIL_PLACE_TCL         = $(FLOW_COMMON)/connect.tcl
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# Each clock pin gets its input buffer before the tree is built
-export PRE_CTS_TCL            = $(FLOW_COMMON)/clock_input.tcl
-
 # The SDC is read again after the tree, under a name that outlives SDC_FILE
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_COMMON)/cts.tcl
