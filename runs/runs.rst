@@ -2,7 +2,7 @@
 Run table
 ==============================================
 
-Each run that decided something is listed in the following table. Timing is the flow's own report at its slow corner with the grade script (SS, 5% OCV and the 7% aging derate), ideal clocks and placement parasitics. Hold is the count of violating endpoints before the clock tree. Overflow and DRC are not measured before global routing.
+Each run that decided something is listed in the following table. Timing is the flow's own report at its slow corner with the grade script (SS, 5% OCV and the 7% aging derate), with ideal clocks before the tree and propagated clocks after it, and with estimated parasitics. Hold is the count of violating endpoints before the clock tree and the worst slack in ps after it. Overflow and DRC are not measured before global routing.
 
 .. list-table::
    :header-rows: 1
@@ -136,6 +136,78 @@ Each run that decided something is listed in the following table. Timing is the 
      - n/a
      - 2
      - n/a
+   * - rfd_top, merge and intake fixed (7985cb6)
+     - detailed placement
+     - -28.7
+     - -69.5
+     - not judged
+     - not run
+     - not run
+     - n/a
+   * - rfd_top, first tree on that outline (0ea4647)
+     - clock tree
+     - not reached
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - DPL-0036
+   * - rfd_lane, refill into an empty entry (cea8792)
+     - detailed placement
+     - -58.3
+     - -637
+     - not judged
+     - not run
+     - not run
+     - 4,678
+   * - rfd_top, wider outline, ungated (0ea4647)
+     - detailed placement
+     - -156.5
+     - -3,094
+     - not judged
+     - not run
+     - not run
+     - 10,054 own
+   * - rfd_lane, tree skipped (cea8792)
+     - clock tree and repair
+     - -64.4
+     - -783
+     - +8.0 at FF
+     - n/a
+     - n/a
+     - n/a
+   * - rfd_lane, tree skipped (cea8792)
+     - global route and repair
+     - -27.1
+     - -31.6
+     - -11.8 with margin
+     - 0
+     - not run
+     - n/a
+   * - rfd_top, old lane views (5ed320a)
+     - clock tree and repair
+     - -105 in core_clk
+     - -3,105
+     - +15.0
+     - n/a
+     - n/a
+     - n/a
+   * - rfd_top, old lane views (5ed320a)
+     - global route
+     - stopped
+     - n/a
+     - n/a
+     - DRT-0073
+     - n/a
+     - n/a
+   * - rfd_lane, tree fixed (5ed320a)
+     - clock tree and repair
+     - +1.6
+     - 0
+     - not read
+     - n/a
+     - n/a
+     - n/a
 
 The sign-off function and CI runs are given in the following table.
 
@@ -163,6 +235,11 @@ so/early_laneb             284f732         early fails sdc, no driving cell on t
 so/early_lane2             a85a8b3         early passes, driving cell back on the clock
 so/lane_head               f168510         lane bench, mutants, fault pass at the current RTL
 CI at f168510              f168510         CI PASS in 26 min, with scan flops and chains
+signoff_old/rfd_lane       7795b2b         first whole run of the lane, SIGNOFF FAIL (runs/08)
+signoff_old/lane_gatesim   901b801         gatesim passes 22 of 22 after the bench change
+so/top_guard               901b801         bench and planted fault pass
+so/lane_room, so/lane_mut  cea8792         bench passes at 1,163 cycles, mutants pass
+so/top_nogate, top_mut2    0ea4647         bench and mutants pass with the ungated top
 =========================  ==============  ==================================================
 
 The records are these.
@@ -174,3 +251,6 @@ The records are these.
 - runs/05_ci.rst: CI from a clean checkout, and the early checks.
 - runs/06_scan_placement.rst: placement of both levels with scan flops and chains.
 - runs/07_lane_routing.rst: the lane's global and detailed routing and its clock layers.
+- runs/08_lane_signoff_trial.rst: the first whole sign-off run of the lane and its fixes.
+- runs/09_timing_fixes.rst: the long paths at both levels and the top's tree.
+- runs/10_first_full_pass.rst: clock trees, routing and the lane's whole sign-off run.
