@@ -240,6 +240,7 @@ signoff_old/lane_gatesim   901b801         gatesim passes 22 of 22 after the ben
 so/top_guard               901b801         bench and planted fault pass
 so/lane_room, so/lane_mut  cea8792         bench passes at 1,163 cycles, mutants pass
 so/top_nogate, top_mut2    0ea4647         bench and mutants pass with the ungated top
+CI at 86f35ca              86f35ca         CI PASS in 30 min on three cores, clean clone, empty HOME
 =========================  ==============  ==================================================
 
 The records are these.
