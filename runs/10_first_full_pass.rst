@@ -54,4 +54,43 @@ top, CTS, FF             -55.7       -105        +14.7       n/a         8,401
 5. Not checked
 ==============
 
-The top has no routed database, GDS or sign-off run. Flat timing across the levels needs a routed top and was not run. The lane's whole sign-off run is on the build whose tree was skipped, and its results are in section 6.
+The top has no routed database, GDS or sign-off run. Flat timing across the levels needs a routed top and was not run. The lane's whole sign-off run is on the build whose tree was skipped, and its results are in section 6. The lane build with the tree fix was not routed within the session.
+
+6. The lane's whole sign-off run
+================================
+
+Detailed routing of the lane ended with no violation after 72 minutes. The flow's final report found both supply nets in one piece. The views were written one corner a session from 6_final, and ``signoff run signoff/rfd_lane.toml --record`` ran whole in 20 minutes at commit efe02ca (build/signoff/rfd_lane). Its verdict was SIGNOFF FAIL with 25 checks passed and three failed. The checks that failed in run 08 and are now passed are grid, lvs, routing, ir and gatesim. The three failures all come from the missing tree of section 2, and stand in signoff/pending.
+
+The results are given in the following table.
+
+===========  ======  ==============================================================
+Check        Result  Tool's figure
+===========  ======  ==============================================================
+grid         PASS    7 of 7 items
+lvs          PASS    7 of 7 items, no short
+routing      PASS    0 violations, 0 shorts, 0 opens, no net above M7
+ir           PASS    0.298% on VDD and 0.315% on VSS at the stream SRAM, against 0.4%
+drc          PASS    0 violations, GDS equal to the database
+gatesim      PASS    22 of 22 runs
+power        PASS    29.27 mW on the sustained workload at TT
+slack        FAIL    -14.0 ps at SS, 7 endpoints, all at the stream SRAM's address
+clocks       FAIL    port skew 102 ps at SS against 47 ps, clock slew 50.4 ps at TT
+electrical   FAIL    129 pins over 75 ps at SS, worst 133 ps
+===========  ======  ==============================================================
+
+The clock-layer report on the routed lane failed with 35 of 361 trunk nets leaving M6 and M7, and the scan shift check passed all 4 chains of the final netlist in 1,207 cycles. Both were run by the project's own scripts and are not part of the sign-off command.
+
+The tool's lines are given below::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO PSM-0040] All shapes on net VSS are connected.
+    PASS  ir           2 of 2 items passed, 1184 s
+    FAIL  slack        35 of 36 items passed, 196 s
+            fail setup/func/SS: -0.013978 ns (at least 0), chroma_recon/chroma_residual_ready$_SDFF_PN0_/QN to stream_buffer/memory/memory/addr_in[0]
+    FAIL  clocks       5 of 10 items passed, 589 s
+            fail port_skew/func/SS/core_clk: 0.10231 ns (at most 0.04715), fit_params_q[42]$_DFF_P_/CLK at 0.4536, mean 0.3512
+    FAIL  electrical   7 of 13 items passed, 194 s
+            fail slew/func/SS: 129 pins over; worst output371/A 0.1332 ns (at most 0.075)
+    SIGNOFF FAIL rfd_lane (not signed off): 25 passed; failed: slack, clocks, electrical
+    FAIL  clock-layers   35 of 361 trunk nets leave M6 and M7 beyond pin access, 0 clock nets unrouted
+    PASS  rfd_lane scan shift: 4 of 4 chains pass in 1207 cycles, 45 s
