@@ -208,6 +208,46 @@ Each run that decided something is listed in the following table. Timing is the 
      - n/a
      - n/a
      - n/a
+   * - rfd_lane, stream buffer region (not kept)
+     - placement repair
+     - -160.2
+     - n/a
+     - not judged
+     - n/a
+     - n/a
+     - n/a
+   * - rfd_top, tree with -balance_levels (trial, not kept)
+     - clock tree, no repair
+     - n/a
+     - n/a
+     - 4,661 misses, -250.6
+     - n/a
+     - n/a
+     - n/a
+   * - rfd_top, tree with -no_insertion_delay (trial, not kept)
+     - clock tree, no repair
+     - n/a
+     - n/a
+     - 5,227 misses, -460.1
+     - n/a
+     - n/a
+     - n/a
+   * - rfd_top, fit engine region (not kept)
+     - placement repair
+     - -249.1
+     - -17,908
+     - not judged
+     - n/a
+     - n/a
+     - n/a
+   * - rfd_lane, tree skipped (cea8792)
+     - detailed route
+     - not read
+     - not read
+     - not read
+     - n/a
+     - 0
+     - n/a
 
 The sign-off function and CI runs are given in the following table.
 
@@ -241,6 +281,7 @@ so/top_guard               901b801         bench and planted fault pass
 so/lane_room, so/lane_mut  cea8792         bench passes at 1,163 cycles, mutants pass
 so/top_nogate, top_mut2    0ea4647         bench and mutants pass with the ungated top
 CI at 86f35ca              86f35ca         CI PASS in 30 min on three cores, clean clone, empty HOME
+signoff/rfd_lane           efe02ca         recorded whole run, SIGNOFF FAIL, 25 pass, slack, clocks, electrical open
 =========================  ==============  ==================================================
 
 The records are these.
