@@ -3,7 +3,7 @@
 # Sign-off configuration of the top level
 # ============================================================================
 
-include  = "signoff/rfd_top.limits.toml"
+include  = ["signoff/rfd_top.limits.toml", "signoff/rfd_top.bumps.toml"]
 design   = "design.json"
 patience = 3
 

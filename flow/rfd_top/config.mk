@@ -45,20 +45,35 @@ export ABC_AREA = 1
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Four lanes of 113.4 by 89.64 um around a 73.224 um column and a 24.84 um
+# Four lanes of 113.4 by 89.64 um around a 73.224 um column and a 35.64 um
 # band. The first outline (52.92 and 20.52 um) left the top's own rows 74%
 # full at placement and 83% after the tree, where the intake's cells could
-# no longer be legalized (DPL-0036). These rows hold 20,200 um2, and all
-# levels about 54% of the die. The sides follow the lane's rule.
-export DIE_AREA  = 0 0 300.024 204.120
-export CORE_AREA = 0 0 300.024 204.120
+# no longer be legalized (DPL-0036). The second (73.224 and 24.84 um) was
+# 1.470:1, and its column was full enough that the fit engine spread into
+# the band's west arm. This one is 1.396:1, and all levels fill 52% of it.
+# The sides follow the lane's rule.
+export DIE_AREA  = 0 0 300.024 214.920
+export CORE_AREA = 0 0 300.024 214.920
 
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 
-# 692 south pins share the 53 um column, so pins take two layers a side and
+# At the platform's 60% target density, placement spread the fit engine's
+# second cross product into the band's west arm (-107.7 ps at SS). At 70%
+# the engine stays in the column and placement meets timing (+50.1 ps).
+export PLACE_DENSITY = 0.70
+
+# 692 south pins share the 73 um column, so pins take two layers a side and
 # may stand on neighbouring tracks
 export IO_PLACER_H     = M4 M6
 export IO_PLACER_V     = M5 M7
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The header SRAM joins the register tree after the tree is built. The lane
+# keeps its SRAMs on the macro tree, where its rebuilt tree met setup.
+export PRE_CTS_TCL = $(FLOW_COMMON)/sram_clock.tcl
