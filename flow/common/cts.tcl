@@ -39,9 +39,10 @@ if {[info exists ::sram_clock_pins]} {
         if {$nearest eq ""} {
             error "cts: no flop of $unit to clock $name beside"
         }
-        $iterm connect [$nearest getNet]
+        connect_pin [[$nearest getNet] getName] $name/clk
         puts "cts: $name on [[$nearest getNet] getName], [microns $distance] um from [[$nearest getInst] getName]"
     }
+    estimate_parasitics -placement
 }
 
 # ----------------------------------------------------------------------------

@@ -19,5 +19,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
     lappend ::sram_clock_pins [$inst getName]
     puts "sram_clock: [$inst getName] off [[$iterm getNet] getName]"
-    $iterm disconnect
+
+    # The timer's own edit keeps its graph and the parasitics in step
+    disconnect_pin [[$iterm getNet] getName] [$inst getName]/clk
 }
