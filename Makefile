@@ -84,6 +84,18 @@ abstract:
 	$(LANE_VIEW) CORNERS=fast    RUN_LOG_NAME_STEM=views_fast    run
 
 # ----------------------------------------------------------------------------
+# ECO on the routed level
+# ----------------------------------------------------------------------------
+
+# Slew repair on 5_route.odb, which it rewrites, then fill, the final report
+# and GDS again. The do- targets run each step whatever the file dates.
+.PHONY: eco
+eco:
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' \
+	    RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-finish do-gds
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 

@@ -122,7 +122,7 @@ Four lanes at 1,136 cycles a tile put out 0.85 beats a cycle against the one bea
 6.1 Outline
 -----------
 
-The block is a rectangle 1.4 times as wide as it is high, with a starting utilization of 52% counted over all levels. The outline is fixed at RTL freeze. From the plan's 50,000 placed cells (about 8,600 um2 with scan flops) and 4,600 um2 of SRAM, 52% gives a core of about 188 by 134 um. The quadrant and channel sizes are set from the measured areas of the first synthesis. The lane is 113.4 by 89.64 um. The top's column is 73.224 um wide and its band 24.84 um high, which gives a die of 300.024 by 204.12 um (1.47:1). A narrower column of 52.92 um and band of 20.52 um left the top's own rows 83% full after the clock tree, where legalization failed.
+The block is a rectangle 1.4 times as wide as it is high, with a starting utilization of 52% counted over all levels. The outline is fixed at RTL freeze, which is declared on the RTL of commit 0ea4647. Later RTL changes need a reason from a report, a review or a failing test. From the plan's 50,000 placed cells (about 8,600 um2 with scan flops) and 4,600 um2 of SRAM, 52% gives a core of about 188 by 134 um. The quadrant and channel sizes are set from the measured areas of the first synthesis. The lane is 113.4 by 89.64 um. The top's column is 73.224 um wide and its band 35.64 um high, which gives a die of 300.024 by 214.92 um (1.396:1, 64,481 um2), of which all levels fill 51.4% at placement. The lanes fix the die's width, so the band alone sets the height. A narrower column of 52.92 um and band of 20.52 um left the top's own rows 83% full after the clock tree, where legalization failed. A band of 24.84 um gave 1.47:1.
 
 6.2 Top
 -------

@@ -248,6 +248,46 @@ Each run that decided something is listed in the following table. Timing is the 
      - n/a
      - 0
      - n/a
+   * - rfd_lane, tree fixed (5ed320a, build/flow_l3)
+     - global route
+     - +8.6
+     - 0
+     - +15.0
+     - 0
+     - n/a
+     - not read
+   * - rfd_lane, tree fixed (5ed320a, build/flow_l3)
+     - detailed route
+     - +3.6
+     - 0
+     - +12.1 FF
+     - n/a
+     - 0
+     - 5,342
+   * - rfd_top, 60% density (1dd2330, build/flow_ta)
+     - detailed placement
+     - -107.7
+     - -934
+     - 0
+     - n/a
+     - n/a
+     - n/a
+   * - rfd_top, 70% density (1dd2330, build/flow_tb)
+     - detailed placement
+     - +50.1
+     - 0
+     - 0
+     - n/a
+     - n/a
+     - n/a
+   * - rfd_top, 70% density (2390b3d, build/flow_tb)
+     - clock tree
+     - -179.1 (scan), +12.9 core_clk
+     - -1,035
+     - +39.5 SS, +14.9 FF
+     - n/a
+     - n/a
+     - n/a
 
 The sign-off function and CI runs are given in the following table.
 
@@ -282,6 +322,8 @@ so/lane_room, so/lane_mut  cea8792         bench passes at 1,163 cycles, mutants
 so/top_nogate, top_mut2    0ea4647         bench and mutants pass with the ungated top
 CI at 86f35ca              86f35ca         CI PASS in 30 min on three cores, clean clone, empty HOME
 signoff/rfd_lane           efe02ca         recorded whole run, SIGNOFF FAIL, 25 pass, slack, clocks, electrical open
+so/top_cov                 a03724e         coverage 100% of lines, 588 of 589 branches
+signoff/rfd_lane           1dd2330         recorded whole run, SIGNOFF FAIL, 25 pass, electrical open, two stale rows
 =========================  ==============  ==================================================
 
 The records are these.
@@ -296,3 +338,4 @@ The records are these.
 - runs/08_lane_signoff_trial.rst: the first whole sign-off run of the lane and its fixes.
 - runs/09_timing_fixes.rst: the long paths at both levels and the top's tree.
 - runs/10_first_full_pass.rst: clock trees, routing and the lane's whole sign-off run.
+- runs/11_rebuilt_lane_top_outline.rst: the rebuilt lane's sign-off run and ECO, and the top's new outline.
