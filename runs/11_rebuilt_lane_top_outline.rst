@@ -27,7 +27,7 @@ At the platform's 60% density, the fit engine's second cross product still sprea
 
 The tree builder put the header SRAM on its macro tree in run 10, and the flops that capture its data missed hold by up to 98 ps. Its clock pin now leaves the tree before CTS and joins the leaf net of the nearest flop of the intake's core after it (flow/common/sram_clock.tcl, cts.tcl). The first attempt edited the connection in the database and stopped the repair on EST-0104. The timer's own edits, disconnect_pin and connect_pin, keep its graph in step.
 
-After the tree, the top read +12.9 ps on core_clk paths and +6.5 ps on fabric_clk paths at SS in the functional mode, and +63.8 ps at FF. Hold repair inserted 7,976 buffers. Global routing then stopped on DRT-0073 at the lanes' clock pins. The cause was not the view. The placement had started from the top's 1_synth.odb of run 09, which holds the lane master read from the run 07 views, whose clock pin stands beside the lane's supply strap. The new top placement therefore rests on the old lane's pins, and its figures are estimates on that basis. A rebuild from 1_synth with the rebuilt lane's views was started at the end of the session and was not finished.
+After the tree, the top read +12.9 ps on core_clk paths and +6.5 ps on fabric_clk paths at SS in the functional mode, and +63.8 ps at FF. Hold repair inserted 7,976 buffers. Global routing then stopped on DRT-0073 at the lanes' clock pins. The cause was not the view. The placement had started from the top's 1_synth.odb of run 09, which holds the lane master read from the run 07 views, whose clock pin stands beside the lane's supply strap. The new top placement therefore rests on the old lane's pins, and its figures are estimates on that basis. The top was then rebuilt from 1_synth with the rebuilt lane's views, and placed again at 70%. That placement reads -50.5 ps at SS, at only two endpoints, scan_out[6] and scan_out[14]. Lanes drive both, and before the tree the lane view's clock-to-output carries the lane's own insertion delay against the top's ideal clock. Every other endpoint meets, the fit engine's worst path included. Its tree, routing and GDS were not reached in the session.
 
 4. The lane's ECO
 =================
@@ -50,6 +50,7 @@ The tool's lines are given below::
     PASS  rfd_lane scan shift: 4 of 4 chains pass in 1207 cycles, 69 s
     worst slack max -107.7    fit_engine/taken_sy[0] -> fit_engine/cross_sum[0][39]  (top, 60%)
     worst slack max 50.1                                                          (top, 70%)
+    scan_out[6] (output)                  441.50  491.95  -50.45 (VIOLATED)         (top rebuilt, 70%)
     PASS  aspect             1.396:1 (300.024 by 214.920 um)
     PASS  utilization        51.4% (cells 28531 um2, SRAM 4615 um2, core 64481 um2; band 45-60%)
     cts: intake/core/header_memory/memory on clknet_leaf_347_core_clk_regs, 3.857 um from intake/core/stage_entry\[11\]$_DFFE_PP_
@@ -84,6 +85,7 @@ top, 60%, placement               -107.7      +27.2       n/a
 top, 70%, placement               +50.1       +23.0       n/a
 top, 70%, tree, SS, core_clk      +12.9       +39.5       7,976
 top, 70%, tree, FF                +63.8       +14.9       7,976
+top, rebuilt, 70%, placement      -50.5       +35.5       n/a
 ================================  ==========  ==========  ===============
 
 7. Failed or not checked
