@@ -34,7 +34,7 @@ After the tree, the top read +12.9 ps on core_clk paths and +6.5 ps on fabric_cl
 
 ``make eco`` runs flow/common/eco.tcl on 5_route.odb. Each output buffer more than 30 um from its pin is moved one micron inside the pin's edge, repair_design runs with the flow's slew margin, and the nets of every new or moved cell lose their wires before incremental global and detailed routing. Fill, the final report and GDS then run as in the flow.
 
-The first attempt moved every output buffer more than 10 um from its pin, 56 in all, and global routing failed on the crowded south edge (GRT-0232). The second failed on a deprecated routing-layer argument (DRT-0509). The third moved three buffers and routed 58 nets again.
+The first attempt moved every output buffer more than 10 um from its pin, 56 in all, and global routing failed on the crowded south edge (GRT-0232). The second failed on a deprecated routing-layer argument (DRT-0509). The third moved three buffers, repaired 58 nets and sent them to incremental routing. Its detailed route reran the router's passes over the whole lane, left 228 violations after the first repair pass, and was still running at the end of the session (build/flow_l4). Its slew, setup and routing are therefore not measured.
 
 5. Report lines
 ===============
@@ -93,4 +93,4 @@ top, rebuilt, 70%, placement      -50.5       +35.5       n/a
 
 In the functional mode the scan inputs read -179 ps at SS. Each scan input is budgeted on core_clk, and three of them feed a fabric_clk flop first, so the path is a crossing whose 943 ps bound the input's own budget already fills. A reset synchronizer's scan input behind a fabric_clk lockup latch reads -136 ps against reg_clk. Both paths carry data only while scan_en is high. They need budgets on the clock of each chain's end and a bound for the fabric to register link. They are not fixed.
 
-The top has no routed database, GDS or sign-off run, and flat timing across the levels was not run. The lane's clock trunks still leave M6 and M7.
+The lane's ECO has no routed result and no sign-off run. The top has no routed database, GDS or sign-off run, and flat timing across the levels was not run. The lane's clock trunks still leave M6 and M7.
