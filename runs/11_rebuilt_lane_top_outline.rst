@@ -27,7 +27,7 @@ At the platform's 60% density, the fit engine's second cross product still sprea
 
 The tree builder put the header SRAM on its macro tree in run 10, and the flops that capture its data missed hold by up to 98 ps. Its clock pin now leaves the tree before CTS and joins the leaf net of the nearest flop of the intake's core after it (flow/common/sram_clock.tcl, cts.tcl). The first attempt edited the connection in the database and stopped the repair on EST-0104. The timer's own edits, disconnect_pin and connect_pin, keep its graph in step.
 
-After the tree, the top read +12.9 ps on core_clk paths and +6.5 ps on fabric_clk paths at SS in the functional mode, and +63.8 ps at FF. Hold repair inserted 7,976 buffers. Global routing then stopped on DRT-0073 at the lanes' clock pins. The cause was not the view. The placement had started from the top's 1_synth.odb of run 09, which holds the lane master read from the run 07 views, whose clock pin stands beside the lane's supply strap. The new top placement therefore rests on the old lane's pins, and its figures are estimates on that basis. The top was then rebuilt from 1_synth with the rebuilt lane's views, and placed again at 70%. That placement reads -50.5 ps at SS, at only two endpoints, scan_out[6] and scan_out[14]. Lanes drive both, and before the tree the lane view's clock-to-output carries the lane's own insertion delay against the top's ideal clock. Every other endpoint meets, the fit engine's worst path included. Its tree, routing and GDS were not reached in the session.
+After the tree, the top read +12.9 ps on core_clk paths and +6.5 ps on fabric_clk paths at SS in the functional mode, and +63.8 ps at FF. Hold repair inserted 7,976 buffers. Global routing then stopped on DRT-0073 at the lanes' clock pins. The cause was not the view. The placement had started from the top's 1_synth.odb of run 09, which holds the lane master read from the run 07 views, whose clock pin stands beside the lane's supply strap. The new top placement therefore rests on the old lane's pins, and its figures are estimates on that basis. The top was then rebuilt from 1_synth with the rebuilt lane's views, and placed again at 70%. That placement reads -50.5 ps at SS, at only two endpoints, scan_out[6] and scan_out[14]. Lanes drive both, and before the tree the lane view's clock-to-output carries the lane's own insertion delay against the top's ideal clock. Every other endpoint meets, the fit engine's worst path included. After its tree, with 7,962 hold buffers, it read +5.1 ps on core_clk paths, the fit engine's worst at +9.2 ps, and -8.2 ps on one display input of fabric_clk at SS in the functional mode. Global routing was running at the end of the session, and routing and GDS were not reached.
 
 4. The lane's ECO
 =================
@@ -86,11 +86,14 @@ top, 70%, placement               +50.1       +23.0       n/a
 top, 70%, tree, SS, core_clk      +12.9       +39.5       7,976
 top, 70%, tree, FF                +63.8       +14.9       7,976
 top, rebuilt, 70%, placement      -50.5       +35.5       n/a
+top, rebuilt, tree, SS, core_clk  +5.1        +39.8       7,962
+top, rebuilt, tree, SS, fabric    -8.2        +39.8       7,962
+top, rebuilt, tree, SS, scan in   -328.3      +39.8       7,962
 ================================  ==========  ==========  ===============
 
 7. Failed or not checked
 ========================
 
-In the functional mode the scan inputs read -179 ps at SS. Each scan input is budgeted on core_clk, and three of them feed a fabric_clk flop first, so the path is a crossing whose 943 ps bound the input's own budget already fills. A reset synchronizer's scan input behind a fabric_clk lockup latch reads -136 ps against reg_clk. Both paths carry data only while scan_en is high. They need budgets on the clock of each chain's end and a bound for the fabric to register link. They are not fixed.
+In the functional mode the scan inputs read -179 ps at SS after the first tree and -328 ps after the rebuilt one. Each scan input is budgeted on core_clk, and three of them feed a fabric_clk flop first, so the path is a crossing whose 943 ps bound the input's own budget already fills. A reset synchronizer's scan input behind a fabric_clk lockup latch reads -136 ps against reg_clk. Both paths carry data only while scan_en is high. They need budgets on the clock of each chain's end and a bound for the fabric to register link. They are not fixed.
 
 The lane's ECO has no routed result and no sign-off run. The top has no routed database, GDS or sign-off run, and flat timing across the levels was not run. The lane's clock trunks still leave M6 and M7.

@@ -324,6 +324,7 @@ CI at 86f35ca              86f35ca         CI PASS in 30 min on three cores, cle
 signoff/rfd_lane           efe02ca         recorded whole run, SIGNOFF FAIL, 25 pass, slack, clocks, electrical open
 so/top_cov                 a03724e         coverage 100% of lines, 588 of 589 branches
 signoff/rfd_lane           1dd2330         recorded whole run, SIGNOFF FAIL, 25 pass, electrical open, two stale rows
+CI at 3a53159              3a53159         CI PASS in 35 min, clean clone, empty HOME
 =========================  ==============  ==================================================
 
 The records are these.
