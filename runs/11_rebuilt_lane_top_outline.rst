@@ -1,6 +1,6 @@
-==============================================
+===========================================================
 Run 11: the rebuilt lane, its ECO and the top's new outline
-==============================================
+===========================================================
 
 1. Runs
 =======
