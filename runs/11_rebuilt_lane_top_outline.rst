@@ -27,7 +27,7 @@ At the platform's 60% density, the fit engine's second cross product still sprea
 
 The tree builder put the header SRAM on its macro tree in run 10, and the flops that capture its data missed hold by up to 98 ps. Its clock pin now leaves the tree before CTS and joins the leaf net of the nearest flop of the intake's core after it (flow/common/sram_clock.tcl, cts.tcl). The first attempt edited the connection in the database and stopped the repair on EST-0104. The timer's own edits, disconnect_pin and connect_pin, keep its graph in step.
 
-After the tree, the top read +12.9 ps on core_clk paths and +6.5 ps on fabric_clk paths at SS in the functional mode, and +63.8 ps at FF. Hold repair inserted 7,976 buffers. Global routing then stopped on DRT-0073 at the lanes' clock pins. The cause was not the view. The placement had started from the top's 1_synth.odb of run 09, which holds the lane master read from the run 07 views, whose clock pin stands beside the lane's supply strap. The new top placement therefore rests on the old lane's pins, and its figures are estimates on that basis. The top was then rebuilt from 1_synth with the rebuilt lane's views, and placed again at 70%. That placement reads -50.5 ps at SS, at only two endpoints, scan_out[6] and scan_out[14]. Lanes drive both, and before the tree the lane view's clock-to-output carries the lane's own insertion delay against the top's ideal clock. Every other endpoint meets, the fit engine's worst path included. After its tree, with 7,962 hold buffers, it read +5.1 ps on core_clk paths, the fit engine's worst at +9.2 ps, and -8.2 ps on one display input of fabric_clk at SS in the functional mode. Global routing was running at the end of the session, and routing and GDS were not reached.
+After the tree, the top read +12.9 ps on core_clk paths and +6.5 ps on fabric_clk paths at SS in the functional mode, and +63.8 ps at FF. Hold repair inserted 7,976 buffers. Global routing then stopped on DRT-0073 at the lanes' clock pins. The placement had started from the top's 1_synth.odb of run 09, which holds the lane master read from the run 07 views, so this top rested on the old lane's pins, and its figures are estimates on that basis. The top was then rebuilt from 1_synth with the rebuilt lane's views, and placed again at 70%. That placement reads -50.5 ps at SS, at only two endpoints, scan_out[6] and scan_out[14]. Lanes drive both, and before the tree the lane view's clock-to-output carries the lane's own insertion delay against the top's ideal clock. Every other endpoint meets, the fit engine's worst path included. After its tree, with 7,962 hold buffers, it read +5.1 ps on core_clk paths, the fit engine's worst at +9.2 ps, and -8.2 ps on one display input of fabric_clk at SS in the functional mode. Its global routing stopped on DRT-0073 at the same four clock pins, now at the rebuilt lane's pin position. The stale master was therefore a fault of its own and not the cause. The clock pin has the same shape, layer and track as its neighbours core_rst_n and scan_en, which find access points, and no cell or top-level strap stands within 0.2 um of it. The cause is not found, and routing and GDS were not reached.
 
 4. The lane's ECO
 =================
@@ -55,7 +55,7 @@ The tool's lines are given below::
     PASS  utilization        51.4% (cells 28531 um2, SRAM 4615 um2, core 64481 um2; band 45-60%)
     cts: intake/core/header_memory/memory on clknet_leaf_347_core_clk_regs, 3.857 um from intake/core/stage_entry\[11\]$_DFFE_PP_
     [INFO RSZ-0032] Inserted 7976 hold buffers.                                   (top, tree)
-    [ERROR DRT-0073] No access point for lane_slot\[0\].present.lane_unit/core_clk (rfd_lane).
+    [ERROR DRT-0073] No access point for lane_slot\[0\].present.lane_unit/core_clk (rfd_lane).   (both top builds)
     eco: output417 moved 113.3 um to its pin scan_out[2]
 
 6. Results
