@@ -288,6 +288,70 @@ Each run that decided something is listed in the following table. Timing is the 
      - n/a
      - n/a
      - n/a
+   * - rfd_top, SRAM pin by database edit (1dd2330, failed)
+     - clock tree repair
+     - stopped, EST-0104
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - rfd_top, 70% density, old lane master (2390b3d, failed)
+     - global route
+     - stopped, DRT-0073
+     - n/a
+     - n/a
+     - not reached
+     - n/a
+     - n/a
+   * - rfd_top, rebuilt against the new lane (3a53159)
+     - detailed placement
+     - -50.5
+     - -87.8
+     - 0
+     - n/a
+     - n/a
+     - n/a
+   * - rfd_top, rebuilt against the new lane (3a53159)
+     - clock tree
+     - -328.3 (scan), +5.1 core_clk
+     - -1,797
+     - +39.8 SS
+     - n/a
+     - n/a
+     - n/a
+   * - rfd_top, rebuilt against the new lane (3a53159, failed)
+     - global route
+     - stopped, DRT-0073
+     - n/a
+     - n/a
+     - not reached
+     - n/a
+     - n/a
+   * - rfd_lane ECO, 56 buffers moved (1dd2330, failed)
+     - incremental global route
+     - n/a
+     - n/a
+     - n/a
+     - GRT-0232
+     - n/a
+     - n/a
+   * - rfd_lane ECO, layer arguments (1dd2330, failed)
+     - detailed route
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - stopped, DRT-0509
+     - n/a
+   * - rfd_lane ECO, 3 buffers moved (3a53159, unfinished)
+     - detailed route
+     - not read
+     - not read
+     - not read
+     - n/a
+     - 228 after pass 1
+     - n/a
 
 The sign-off function and CI runs are given in the following table.
 
@@ -325,6 +389,7 @@ signoff/rfd_lane           efe02ca         recorded whole run, SIGNOFF FAIL, 25 
 so/top_cov                 a03724e         coverage 100% of lines, 588 of 589 branches
 signoff/rfd_lane           1dd2330         recorded whole run, SIGNOFF FAIL, 25 pass, electrical open, two stale rows
 CI at 3a53159              3a53159         CI PASS in 35 min, clean clone, empty HOME
+so/pend_top, so/pend_lane  6b1ec76         lock and design pass with the new pending rows
 =========================  ==============  ==================================================
 
 The records are these.

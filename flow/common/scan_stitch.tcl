@@ -11,7 +11,7 @@ set ::scan_row_height    [expr {4 * [[ord::get_db_block] getDbUnitsPerMicron]}]
 set block                [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
-# Helpers
+# Procedures
 # ----------------------------------------------------------------------------
 
 # The clock port behind a flop's clock pin, through clock gates and buffers
