@@ -4,19 +4,29 @@
 # Bump source points of the top's supply mesh
 # ============================================================================
 
+import re
 import sys
+from pathlib import Path
+
+root = Path(__file__).resolve().parent.parent
 
 # ----------------------------------------------------------------------------
 # Outline and mesh
 # ----------------------------------------------------------------------------
 
-# These follow flow/rfd_top/config.mk and flow/common/pdn.tcl
-die_width     = 300.024
-die_height    = 214.920
-strap_width   = 1.600
-strap_spacing = 0.400
-strap_pitch   = 20.000
-strap_offset  = 4.000
+# Read from the flow, so that the sources follow the outline and the straps
+config = (root / "flow/rfd_top/config.mk").read_text()
+die = re.search(r"^export DIE_AREA\s*=\s*(\S+) (\S+) (\S+) (\S+)", config, re.M)
+if not die:
+    sys.exit("no DIE_AREA in flow/rfd_top/config.mk")
+die_width  = float(die.group(3)) - float(die.group(1))
+die_height = float(die.group(4)) - float(die.group(2))
+
+grid = (root / "flow/common/pdn.tcl").read_text()
+stripe = re.search(r"add_pdn_stripe -grid core -layer M9 -width (\S+) -spacing (\S+) -pitch (\S+) -offset (\S+)", grid)
+if not stripe:
+    sys.exit("no M9 stripe in flow/common/pdn.tcl")
+strap_width, strap_spacing, strap_pitch, strap_offset = (float(value) for value in stripe.groups())
 
 bump_pitch = 40.000
 pad_size   = 16.000
