@@ -93,6 +93,38 @@ proc set_port_budget {clock budget inputs outputs} {
     }
 }
 
+# The clock of the first flop of a scan input's chain, through the buffers
+# on the way. Before the chains are stitched the input drives nothing.
+proc scan_chain_clock {port} {
+    set net [get_nets -quiet [get_full_name $port]]
+    for {set depth 0} {$depth < 32} {incr depth} {
+        if {$net eq ""} {
+            return core_clk
+        }
+        set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+        if {[llength $loads] == 0} {
+            return core_clk
+        }
+        if {[llength $loads] != 1} {
+            error "rfd_top.sdc: [get_full_name $port] fans out to [llength $loads] pins"
+        }
+        set load [lindex $loads 0]
+        set cell [get_cells -of_objects $load]
+        if {[get_property $load lib_pin_name] eq "SI"} {
+            set clocks [get_property [get_pins -of_objects $cell -filter "lib_pin_name == CLK"] clocks]
+            if {[llength $clocks] != 1} {
+                error "rfd_top.sdc: [get_full_name $cell] has [llength $clocks] clocks"
+            }
+            return [get_name [lindex $clocks 0]]
+        }
+        if {![string match BUF* [get_property $cell ref_name]]} {
+            error "rfd_top.sdc: [get_full_name $port] reaches [get_full_name $load]"
+        }
+        set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    }
+    error "rfd_top.sdc: no scan flop behind [get_full_name $port]"
+}
+
 set compressed_in  [get_ports {cmp_valid cmp_data[*] cmp_tile[*] cmp_header cmp_chroma cmp_last}]
 set compressed_out [get_ports {cmp_ready cmp_space[*]}]
 set pixel_in       [get_ports {pix_ready}]
@@ -110,7 +142,15 @@ if {$mode eq "func"} {
     set_port_budget fabric_clk 550  $display_in    {}
     set_port_budget fabric_clk 500  {}             $display_out
     set_port_budget reg_clk    2000 $register_in   $register_out
-    set_port_budget core_clk   [expr {0.5 * $core_period}] $scan_in $scan_out
+    set_port_budget core_clk   [expr {0.5 * $core_period}] [get_ports scan_en] $scan_out
+
+    # Three chains begin on a fabric_clk flop, so each scan input is budgeted
+    # on the clock of the flop that it feeds
+    set periods [dict create core_clk $core_period fabric_clk $fabric_period reg_clk $reg_period]
+    foreach port [get_ports {scan_in[*]}] {
+        set clock [scan_chain_clock $port]
+        set_port_budget $clock [expr {0.5 * [dict get $periods $clock]}] $port {}
+    }
 } else {
     set shift_budget [expr {0.5 * $core_period}]
     set_port_budget fabric_clk $shift_budget $compressed_in $compressed_out
@@ -170,6 +210,12 @@ if {$mode eq "func"} {
     set_max_delay -ignore_clock_latency 943 -from $reg -to $core
     # Hold on the same crossing, metastable capture
     set_false_path -hold -from $reg -to $core
+
+    # Scan link from the fabric flops into the register flops, through a
+    # lockup latch. No functional path joins the two clocks.
+    set_max_delay -ignore_clock_latency 943 -from $fabric -to $reg
+    # Hold on the same crossing, checked in shift mode
+    set_false_path -hold -from $fabric -to $reg
 
     # Register acknowledge, with read data held while it is high
     set_max_delay -ignore_clock_latency 943 -from $core -to $reg

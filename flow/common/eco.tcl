@@ -17,7 +17,7 @@ set die   [$block getDieArea]
 # Nets whose pins are new or have moved lose their wires before routing
 set before [dict create]
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [$inst getLocation]
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
 # Layers and adjustments of the flow's global route
@@ -93,28 +93,77 @@ check_placement -verbose
 # Routing
 # ----------------------------------------------------------------------------
 
-set rerouted 0
+# A resized cell, or one whose neighbour moved, keeps no valid access point
+# on its old wires (DRT-1231), so cells abutting a changed cell count too
+set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} {
-        continue
+    set now  [list [$inst getLocation] [[$inst getMaster] getName]]
+    if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+        lappend changed [$inst getBBox]
     }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr rerouted
+}
+
+set reach [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    foreach other $changed {
+        if {[$box xMax] + $reach >= [$other xMin] && [$box xMin] - $reach <= [$other xMax]
+            && [$box yMax] >= [$other yMin] && [$box yMin] <= [$other yMax]} {
+            dict set touched [$inst getName] $inst
+            break
         }
     }
 }
-puts "eco: $moved buffers moved, $rerouted nets to route again"
+
+proc destroy_wire {net} {
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        return 0
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return 0
+    }
+    odb::dbWire_destroy $wire
+    return 1
+}
+
+set rerouted 0
+dict for {name inst} $touched {
+    foreach iterm [$inst getITerms] {
+        incr rerouted [destroy_wire [$iterm getNet]]
+    }
+}
+puts "eco: $moved buffers moved, [llength $changed] cells changed, $rerouted nets to route again"
 
 global_route -end_incremental -allow_congestion
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1
+
+# A pin left without access point stops the router. Its net loses its wires
+# and the route starts again, at most three times.
+for {set attempt 1} {1} {incr attempt} {
+    set failed [catch {
+        detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1
+    } message]
+    if {!$failed} {
+        break
+    }
+    set log [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
+    set text "$message\n[read $log]"
+    close $log
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+    if {$attempt == 3 || $pins eq ""} {
+        error $message
+    }
+    set pin [lindex $pins end]
+    set pin [string map {\\ {}} $pin]
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} {
+        error "eco: no pin $pin after $message"
+    }
+    puts "eco: attempt $attempt stopped at $pin, its net is routed again"
+    destroy_wire [$iterm getNet]
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
