@@ -155,9 +155,14 @@ for {set attempt 1} {1} {incr attempt} {
     if {$attempt == 3 || $pins eq ""} {
         error $message
     }
+    # The log keeps the escapes of the database's names
     set pin [lindex $pins end]
-    set pin [string map {\\ {}} $pin]
-    set iterm [$block findITerm $pin]
+    set slash [string last / $pin]
+    set inst  [$block findInst [string range $pin 0 $slash-1]]
+    set iterm NULL
+    if {$inst ne "NULL"} {
+        set iterm [$inst findITerm [string range $pin $slash+1 end]]
+    }
     if {$iterm eq "NULL"} {
         error "eco: no pin $pin after $message"
     }

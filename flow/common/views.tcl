@@ -33,3 +33,43 @@ if {[llength $corner] != 1} {
 }
 write_timing_model $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+
+# ----------------------------------------------------------------------------
+# Obstructions within the outline
+# ----------------------------------------------------------------------------
+
+# With -bloat_occupied_layers the obstructions cover the bounding box of every
+# shape, and the M7 straps end 9 nm past the south edge. The router then reads
+# a short on every wire that leaves a south pin (DRT-0073), so each box is cut
+# back to the outline.
+set die    [[ord::get_db_block] getDieArea]
+set scale  [[ord::get_db_block] getDbUnitsPerMicron]
+set width  [expr {double([$die dx]) / $scale}]
+set height [expr {double([$die dy]) / $scale}]
+
+set path [file join $::env(RESULTS_DIR) $::env(DESIGN_NAME).lef]
+set file [open $path]
+set lines [split [read $file] "\n"]
+close $file
+
+set inside 0
+set clipped {}
+foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+        set inside 1
+    } elseif {$inside && [regexp {^\s*END\s*$} $line]} {
+        set inside 0
+    }
+    if {$inside && [regexp {^(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> lead x1 y1 x2 y2]} {
+        set x1 [expr {max($x1, 0.0)}]
+        set y1 [expr {max($y1, 0.0)}]
+        set x2 [expr {min($x2, $width)}]
+        set y2 [expr {min($y2, $height)}]
+        set line [format "%s%.3f %.3f %.3f %.3f ;" $lead $x1 $y1 $x2 $y2]
+    }
+    lappend clipped $line
+}
+
+set file [open $path w]
+puts -nonewline $file [join $clipped "\n"]
+close $file
