@@ -212,10 +212,13 @@ if {$mode eq "func"} {
     set_false_path -hold -from $reg -to $core
 
     # Scan link from the fabric flops into the register flops, through a
-    # lockup latch. No functional path joins the two clocks.
-    set_max_delay -ignore_clock_latency 943 -from $fabric -to $reg
-    # Hold on the same crossing, checked in shift mode
-    set_false_path -hold -from $fabric -to $reg
+    # lockup latch. No functional path joins the two clocks, and before the
+    # chains are stitched no path at all.
+    if {[llength [get_cells -quiet scan_lockup_*]] > 0} {
+        set_max_delay -ignore_clock_latency 943 -from $fabric -to $reg
+        # Hold on the same crossing, checked in shift mode
+        set_false_path -hold -from $fabric -to $reg
+    }
 
     # Register acknowledge, with read data held while it is high
     set_max_delay -ignore_clock_latency 943 -from $core -to $reg
