@@ -77,3 +77,9 @@ export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 # The header SRAM joins the register tree after the tree is built. The lane
 # keeps its SRAMs on the macro tree, where its rebuilt tree met setup.
 export PRE_CTS_TCL = $(FLOW_COMMON)/sram_clock.tcl
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/rfd_top/global_route.tcl
