@@ -86,34 +86,36 @@ foreach bterm [$block getBTerms] {
 
 estimate_parasitics -placement
 repair_design -slew_margin $::env(SLEW_MARGIN)
+
+# Only moved, new and resized cells are legalized. A flop that moved would
+# take its clock net's wires with it, and rerouting clock nets under their
+# double-spacing rule left 246 violations in the previous attempt.
+set status [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    dict set status $name [$inst getPlacementStatus]
+    set now [list [$inst getLocation] [[$inst getMaster] getName]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+        $inst setPlacementStatus LOCKED
+    }
+}
 detailed_placement
+foreach inst [$block getInsts] {
+    $inst setPlacementStatus [dict get $status [$inst getName]]
+}
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
-# A resized cell, or one whose neighbour moved, keeps no valid access point
-# on its old wires (DRT-1231), so cells abutting a changed cell count too
-set changed {}
+# Nets of moved, new and resized cells lose their wires
+set touched [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set now  [list [$inst getLocation] [[$inst getMaster] getName]]
     if {![dict exists $before $name] || [dict get $before $name] ne $now} {
-        lappend changed [$inst getBBox]
-    }
-}
-
-set reach [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
-set touched [dict create]
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    foreach other $changed {
-        if {[$box xMax] + $reach >= [$other xMin] && [$box xMin] - $reach <= [$other xMax]
-            && [$box yMax] >= [$other yMin] && [$box yMin] <= [$other yMax]} {
-            dict set touched [$inst getName] $inst
-            break
-        }
+        dict set touched $name $inst
     }
 }
 
@@ -135,7 +137,7 @@ dict for {name inst} $touched {
         incr rerouted [destroy_wire [$iterm getNet]]
     }
 }
-puts "eco: $moved buffers moved, [llength $changed] cells changed, $rerouted nets to route again"
+puts "eco: $moved buffers moved, [dict size $touched] cells changed, $rerouted nets to route again"
 
 global_route -end_incremental -allow_congestion
 
