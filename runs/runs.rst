@@ -352,6 +352,38 @@ Each run that decided something is listed in the following table. Timing is the 
      - n/a
      - 228 after pass 1
      - n/a
+   * - rfd_lane ECO, neighbours rerouted (1e1fb31, failed)
+     - detailed route
+     - not read
+     - not read
+     - not read
+     - n/a
+     - 246 after 64 passes
+     - n/a
+   * - rfd_lane ECO, unchanged cells locked (76e3168, failed)
+     - detailed route
+     - not read
+     - not read
+     - not read
+     - n/a
+     - 224 after 64 passes
+     - n/a
+   * - rfd_top, clipped lane abstract (1e1fb31)
+     - global route, 25% held back
+     - not reached
+     - n/a
+     - n/a
+     - stopped after 30 rounds
+     - n/a
+     - n/a
+   * - rfd_top, clipped lane abstract (55604f3)
+     - global route and setup repair
+     - -9.3
+     - -16.2
+     - +6.5 under a 15 ps margin
+     - 0
+     - n/a
+     - n/a
 
 The sign-off function and CI runs are given in the following table.
 
@@ -390,6 +422,9 @@ so/top_cov                 a03724e         coverage 100% of lines, 588 of 589 br
 signoff/rfd_lane           1dd2330         recorded whole run, SIGNOFF FAIL, 25 pass, electrical open, two stale rows
 CI at 3a53159              3a53159         CI PASS in 35 min, clean clone, empty HOME
 so/pend_top, so/pend_lane  6b1ec76         lock and design pass with the new pending rows
+early_top                  39a45f4         early passes lock, exceptions, constrained and sdc with the new scan budgets
+CI at 55604f3              55604f3         CI PASS in 35 min, clean clone, empty HOME
+so/pend_top, pend_lane      76e3168         lock and design pass with the pending rows of run 12
 =========================  ==============  ==================================================
 
 The records are these.
@@ -405,3 +440,4 @@ The records are these.
 - runs/09_timing_fixes.rst: the long paths at both levels and the top's tree.
 - runs/10_first_full_pass.rst: clock trees, routing and the lane's whole sign-off run.
 - runs/11_rebuilt_lane_top_outline.rst: the rebuilt lane's sign-off run and ECO, and the top's new outline.
+- runs/12_top_pin_access_and_routing.rst: the lanes' pin access, the top's routing and scan budgets, and the lane's ECO.
