@@ -1,6 +1,6 @@
-==============================================================
+=================================================================
 Run 12: the lanes' pin access, the top's routing and scan budgets
-==============================================================
+=================================================================
 
 1. Runs
 =======

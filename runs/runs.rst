@@ -424,7 +424,7 @@ CI at 3a53159              3a53159         CI PASS in 35 min, clean clone, empty
 so/pend_top, so/pend_lane  6b1ec76         lock and design pass with the new pending rows
 early_top                  39a45f4         early passes lock, exceptions, constrained and sdc with the new scan budgets
 CI at 55604f3              55604f3         CI PASS in 35 min, clean clone, empty HOME
-so/pend_top, pend_lane      76e3168         lock and design pass with the pending rows of run 12
+so/pend_top, pend_lane     76e3168         lock and design pass with the pending rows of run 12
 =========================  ==============  ==================================================
 
 The records are these.
