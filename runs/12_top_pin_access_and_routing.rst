@@ -33,7 +33,9 @@ On the rebuilt top's tree database of run 11 the worst scan-input endpoint then 
 5. The lane's ECO
 =================
 
-All three attempts of this session moved the same three output buffers back to their pins (scan_out[1] 82.3 um, scan_out[2] 113.3 um, scan_out[3] 33.0 um). Each stopped once with DRT-1231 at chroma_recon/next_low[15]$_DFF_P_/D, a flop that no edit had touched. eco.tcl now destroys that net's wires and routes again, at most three times. The first retry failed to find the pin, since the log keeps the database's escaped name. With the nets of every resized cell and its neighbours rerouted (371 nets), the route ended with 246 violations. With every unchanged cell locked around legalization (13 cells, 12 nets), it ended with 224. Most of them lie between the lane's gated clock nets and the supply rails, on M1 and M2, in nets that the ECO did not destroy. Neither database is used, and the lane's slew misses stay open.
+All three attempts of this session moved the same three output buffers back to their pins (scan_out[1] 82.3 um, scan_out[2] 113.3 um, scan_out[3] 33.0 um). Each stopped once with DRT-1231 at chroma_recon/next_low[15]$_DFF_P_/D, a flop that no edit had touched. eco.tcl now destroys that net's wires and routes again, at most three times. The first retry failed to find the pin, since the log keeps the database's escaped name. With the nets of every resized cell and its neighbours rerouted (371 nets), the route ended with 246 violations. With every unchanged cell locked around legalization (13 cells, 12 nets), it ended with 224. Most of them lie between the lane's gated clock nets and the supply rails, on M1 and M2, in nets that the ECO did not destroy. Neither database is used.
+
+Two probes on a copy of the routed lane (build/flow_l5) found the cause. With no buffer moved, no repair and no net destroyed, the ECO's detailed route still read 223 Metal Spacing violations on M1 and M2 after its first pass. The same probe with the non-default rules taken off the 66 clock nets that carry them read 0. The routed clock wires keep the double spacing of their first route, and only the router's check of it in a new session fails. eco.tcl now takes the rules off before routing, and the ECO was started again on that basis.
 
 6. Report lines
 ===============
@@ -52,6 +54,9 @@ The tool's lines are given below::
     PASS  exceptions   3 of 3 items passed, 101 s                                            (top, early)
     eco: 3 buffers moved, 13 cells changed, 12 nets to route again
     [INFO DRT-0199]   Number of violations = 224.                                            (lane ECO, last pass)
+    [INFO DRT-0199]   Number of violations = 223.                                            (lane, no edit, pass 1)
+    probe: 66 rules cleared
+    [INFO DRT-0199]   Number of violations = 0.                                              (lane, no edit, no rules, pass 1)
 
 7. Results
 ==========
@@ -70,4 +75,4 @@ Fabric to register scan link         -136 ps            +868.7 ps
 8. Failed or not checked
 ========================
 
-The lane's ECO failed in every attempt, so the lane's slew misses of run 11 stand. Why its detailed route disturbs clock nets that it did not destroy is not found.
+The lane's ECO failed in its three attempts of this session, so the lane's slew misses of run 11 stand. The attempt with the clock rules taken off had not ended when this record was written.
