@@ -23,6 +23,8 @@ The lanes block M1 to M7 over 63% of the die, so the top's own logic routes only
 
 Its setup repair took the worst slack from -79.1 ps to -9.3 ps, at scan_out[14]. Hold repair with the 15 ps margin then added ten buffers every three and a half minutes while the worst endpoint stayed at +6.5 ps, and it was stopped after 40 minutes. The margin at global route is now 5 ps, and the stage was run again.
 
+With the 5 ps margin, hold repair added 76 buffers and left +5.0 ps, and the stage ended at 22:29. Detailed routing with eight threads then read 32,037 violations after its first pass, 7,763 after the second and 6,806 after the third, most of them on M2 and M3 (eolKeepOut, Recheck, Short and Metal Spacing). Each pass took 20 to 30 minutes, and the route had not ended when this record was written.
+
 4. Scan budgets
 ===============
 
@@ -68,6 +70,7 @@ Figure                               Run 11 (3a53159)   Run 12
 ===================================  =================  =================
 Pin access at the lanes              DRT-0073           4,602 pins pass
 Global route overflow                not reached        0
+Detailed route, pass 3               not reached        6,806 violations
 Scan inputs after the tree, func     -328.3 ps          +21.1 ps
 Fabric to register scan link         -136 ps            +868.7 ps
 ===================================  =================  =================
@@ -75,4 +78,4 @@ Fabric to register scan link         -136 ps            +868.7 ps
 8. Failed or not checked
 ========================
 
-The lane's ECO failed in its three attempts of this session, so the lane's slew misses of run 11 stand. The attempt with the clock rules taken off had not ended when this record was written.
+The top's detailed route, GDS, whole sign-off run, flat timing, clock-layer report and scan shift on its final netlist were not reached. The lane's ECO failed in its three attempts of this session, so the lane's slew misses of run 11 stand. The attempt with the clock rules taken off had not ended when this record was written.

@@ -384,6 +384,22 @@ Each run that decided something is listed in the following table. Timing is the 
      - 0
      - n/a
      - n/a
+   * - rfd_top, clipped lane abstract (76e3168)
+     - global route, hold margin 5 ps
+     - -9.3
+     - -16.2
+     - +5.0, 76 buffers
+     - 0
+     - n/a
+     - n/a
+   * - rfd_top, clipped lane abstract (76e3168, unfinished)
+     - detailed route
+     - not read
+     - not read
+     - not read
+     - n/a
+     - 6,806 after pass 3
+     - n/a
 
 The sign-off function and CI runs are given in the following table.
 
