@@ -23,7 +23,7 @@ The lanes block M1 to M7 over 63% of the die, so the top's own logic routes only
 
 Its setup repair took the worst slack from -79.1 ps to -9.3 ps, at scan_out[14]. Hold repair with the 15 ps margin then added ten buffers every three and a half minutes while the worst endpoint stayed at +6.5 ps, and it was stopped after 40 minutes. The margin at global route is now 5 ps, and the stage was run again.
 
-With the 5 ps margin, hold repair added 76 buffers and left +5.0 ps, and the stage ended at 22:29. Detailed routing with eight threads then read 32,037 violations after its first pass, 7,763 after the second and 6,806 after the third, most of them on M2 and M3 (eolKeepOut, Recheck, Short and Metal Spacing). Each pass took 20 to 30 minutes, and the route had not ended when this record was written.
+With the 5 ps margin, hold repair added 76 buffers and left +5.0 ps, and the stage ended at 22:29. Detailed routing with eight threads then read 32,037 violations after its first pass, 7,763 after the second, 6,806 after the third, 1,696 after the fourth and 1,201 after the fifth, most of them on M2 and M3 (eolKeepOut, Recheck, Short and Metal Spacing). Each pass took 20 to 30 minutes, and the route had not ended when this record was written.
 
 4. Scan budgets
 ===============
@@ -37,7 +37,9 @@ On the rebuilt top's tree database of run 11 the worst scan-input endpoint then 
 
 All three attempts of this session moved the same three output buffers back to their pins (scan_out[1] 82.3 um, scan_out[2] 113.3 um, scan_out[3] 33.0 um). Each stopped once with DRT-1231 at chroma_recon/next_low[15]$_DFF_P_/D, a flop that no edit had touched. eco.tcl now destroys that net's wires and routes again, at most three times. The first retry failed to find the pin, since the log keeps the database's escaped name. With the nets of every resized cell and its neighbours rerouted (371 nets), the route ended with 246 violations. With every unchanged cell locked around legalization (13 cells, 12 nets), it ended with 224. Most of them lie between the lane's gated clock nets and the supply rails, on M1 and M2, in nets that the ECO did not destroy. Neither database is used.
 
-Two probes on a copy of the routed lane (build/flow_l5) found the cause. With no buffer moved, no repair and no net destroyed, the ECO's detailed route still read 223 Metal Spacing violations on M1 and M2 after its first pass. The same probe with the non-default rules taken off the 66 clock nets that carry them read 0. The routed clock wires keep the double spacing of their first route, and only the router's check of it in a new session fails. eco.tcl now takes the rules off before routing, and the ECO was started again on that basis.
+Two probes on a copy of the routed lane (build/flow_l5) found the cause. With no buffer moved, no repair and no net destroyed, the ECO's detailed route still read 223 Metal Spacing violations on M1 and M2 after its first pass. The same probe with the non-default rules taken off the 66 clock nets that carry them read 0. The routed clock wires keep the double spacing of their first route, and only the router's check of it in a new session fails. eco.tcl now takes the rules off before routing. The ECO run on that basis moved the same three buffers, rerouted 12 nets and ended its detailed route with 0 violations, then wrote fill, the final report and GDS (build/flow_l4/rfd_lane at 8080de4).
+
+A sign-off run of routing, electrical and slack on it (``signoff run signoff/rfd_lane.toml -D build=build/flow_l4 --only routing,electrical,slack``) passed routing. Electrical still failed, with 13 pins over 75 ps at SS, the worst 79.9 ps inside the luma decoder, and none of them a scan output. Setup failed by 7.5 ps at SS, from rice_chroma's position register to the stream buffer SRAM's address, a path through a typical-only SRAM view, so the figure is an estimate. Hold read +11.6 ps. Before the ECO the lane read +3.6 ps of setup and 16 slew misses up to 192 ps. The ECO's repair judged slew on estimated parasitics, which is why pins within 5 ps of the limit remain. This lane's views were not written, and the top still uses the lane of run 11.
 
 6. Report lines
 ===============
@@ -59,6 +61,9 @@ The tool's lines are given below::
     [INFO DRT-0199]   Number of violations = 223.                                            (lane, no edit, pass 1)
     probe: 66 rules cleared
     [INFO DRT-0199]   Number of violations = 0.                                              (lane, no edit, no rules, pass 1)
+    fail slew/func/SS: 13 pins over; worst rice_luma/_09188_/B 0.07991 ns (at most 0.075)    (lane after ECO)
+    fail setup/func/SS: -0.007514 ns (at least 0), rice_chroma/position[2]$_SDFFE_PP0P_/QN to stream_buffer/memory/memory/addr_in[1]
+    PASS  routing      5 of 5 items passed, 318 s
 
 7. Results
 ==========
@@ -70,7 +75,7 @@ Figure                               Run 11 (3a53159)   Run 12
 ===================================  =================  =================
 Pin access at the lanes              DRT-0073           4,602 pins pass
 Global route overflow                not reached        0
-Detailed route, pass 3               not reached        6,806 violations
+Detailed route, pass 5               not reached        1,201 violations
 Scan inputs after the tree, func     -328.3 ps          +21.1 ps
 Fabric to register scan link         -136 ps            +868.7 ps
 ===================================  =================  =================
@@ -78,4 +83,4 @@ Fabric to register scan link         -136 ps            +868.7 ps
 8. Failed or not checked
 ========================
 
-The top's detailed route, GDS, whole sign-off run, flat timing, clock-layer report and scan shift on its final netlist were not reached. The lane's ECO failed in its three attempts of this session, so the lane's slew misses of run 11 stand. The attempt with the clock rules taken off had not ended when this record was written.
+The top's detailed route, GDS, whole sign-off run, flat timing, clock-layer report and scan shift on its final netlist were not reached. The ECO'd lane was judged only on routing, electrical and slack, and it fails the last two. It has no whole run, no views and no scan shift or clock-layer check, so the lane of run 11 stays the lane of record.

@@ -398,7 +398,15 @@ Each run that decided something is listed in the following table. Timing is the 
      - not read
      - not read
      - n/a
-     - 6,806 after pass 3
+     - 1,201 after pass 5
+     - n/a
+   * - rfd_lane ECO, clock rules off (8080de4)
+     - detailed route and sign-off routing, electrical, slack
+     - -7.5 at sign-off
+     - n/a
+     - +11.6 at sign-off
+     - n/a
+     - 0
      - n/a
 
 The sign-off function and CI runs are given in the following table.
@@ -441,6 +449,8 @@ so/pend_top, so/pend_lane  6b1ec76         lock and design pass with the new pen
 early_top                  39a45f4         early passes lock, exceptions, constrained and sdc with the new scan budgets
 CI at 55604f3              55604f3         CI PASS in 35 min, clean clone, empty HOME
 so/pend_top, pend_lane     76e3168         lock and design pass with the pending rows of run 12
+so/lane_eco                8080de4         ECO'd lane: routing passes, slack -7.5 ps, 13 slew pins (runs/12)
+so/pend_lane2              a9cec61         lock and design pass with the updated electrical row
 =========================  ==============  ==================================================
 
 The records are these.
