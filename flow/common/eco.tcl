@@ -87,9 +87,9 @@ foreach bterm [$block getBTerms] {
 estimate_parasitics -placement
 repair_design -slew_margin $::env(SLEW_MARGIN)
 
-# Only moved, new and resized cells are legalized. A flop that moved would
-# take its clock net's wires with it, and rerouting clock nets under their
-# double-spacing rule left 246 violations in the previous attempt.
+# Only moved, new and resized cells are legalized, so that a neighbour
+# pushed aside does not send its nets, clock nets among them, to be routed
+# again.
 set status [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
