@@ -336,6 +336,44 @@ module rfd_tb;
     return record;
   endfunction
 
+  // A copy of a tile whose substreams carry extra beats of noise after the
+  // last code, with header lengths that include them. The codes end early,
+  // so the samples equal those of the source tile.
+  function automatic int padded_record(input int source, input int luma_extra, input int chroma_extra);
+    int           record;
+    int           extra[2];
+    logic [139:0] word;
+
+    record = record_count;
+    record_count++;
+    extra                       = '{luma_extra, chroma_extra};
+    record_case[record]         = record_case[source];
+    record_slot[record]         = record_slot[source];
+    record_expect[record]       = record_expect[source];
+    record_check[record]        = 1'b1;
+    record_latest_entry[record] = -1;
+    word                        = stream_memory[record_header[source]];
+    word[8:0]                   = 9'(record_beats[source][0] + luma_extra);
+    word[16:9]                  = 8'(record_beats[source][1] + chroma_extra);
+    record_header[record]       = stream_fill;
+    stream_memory[stream_fill]  = word;
+    stream_fill++;
+    for (int kind = 0; kind < 2; kind++) begin
+      record_first[record][kind] = stream_fill;
+      record_beats[record][kind] = record_beats[source][kind] + extra[kind];
+      for (int i = 0; i < record_beats[record][kind]; i++) begin
+        if (i < record_beats[source][kind])
+          word = stream_memory[record_first[source][kind] + i];
+        else
+          word[127:0] = {$urandom, $urandom, $urandom, $urandom};
+        word[137] = i == record_beats[record][kind] - 1;
+        stream_memory[stream_fill] = word;
+        stream_fill++;
+      end
+    end
+    return record;
+  endfunction
+
   // One payload beat for a slot, used for stray beats
   function automatic int stray_word(input int slot, input bit chroma);
     int index;
@@ -751,8 +789,9 @@ module rfd_tb;
   // Mode 1 sends tile records and follows cmp_space. A payload beat for FIFO
   // i is presented after edge e only if cmp_space[i] was high at edge
   // e + 1 - space_lag, so space_lag 3 is a fabric that registers the flag and
-  // then its valid. Mode 2 sends a list of beats in its order and ignores
-  // cmp_space.
+  // then its valid. With room_rule set, a high flag instead allows beats
+  // up to nine more than were accepted for the FIFO before its edge (4.6).
+  // Mode 2 sends a list of beats in its order and ignores cmp_space.
   localparam int SENDS_MAX  = 256;
   localparam int MODE_IDLE  = 0;
   localparam int MODE_TILES = 1;
@@ -765,6 +804,8 @@ module rfd_tb;
   int   header_lookahead = 16;
   bit   header_hold      = 0;
   int   hold_chroma_lane = -1;
+  bit   hold_luma        = 0;
+  bit   room_rule        = 0;
   bit   requeue_enabled  = 1;
 
   int   tile_work[$];
@@ -805,6 +846,12 @@ module rfd_tb;
   int           ready_wait_worst = 0;
   int           path_up_cycles   = 0;
 
+  // Room rule
+  localparam int SPACE_ROOM_BEATS = 9;
+  int           fifo_accepted          [FIFOS];
+  int           fifo_accepted_previous [FIFOS];
+  int           room_allowance         [FIFOS];
+
   function automatic void append_item(input int index, input int expect_base, input bit check,
                                       input int record, input int id);
     item_index.push_back(index);
@@ -843,8 +890,10 @@ module rfd_tb;
 
   function automatic void fabric_model_reset();
     present_valid = 1'b0;
-    for (int fifo = 0; fifo < FIFOS; fifo++)
+    for (int fifo = 0; fifo < FIFOS; fifo++) begin
       fifo_sends[fifo].delete();
+      room_allowance[fifo] = fifo_accepted[fifo];
+    end
     for (int send = 0; send < SENDS_MAX; send++)
       send_active[send] = 1'b0;
     sends_active = 0;
@@ -898,6 +947,8 @@ module rfd_tb;
   function automatic bit space_allowed(input int fifo);
     int lag;
 
+    if (room_rule)
+      return fifo_accepted[fifo] < room_allowance[fifo];
     lag = space_lag == 0 ? $urandom_range(3, 1) : space_lag;
     return space_history[lag - 1][fifo];
   endfunction
@@ -952,6 +1003,7 @@ module rfd_tb;
 
         if (!lost)
           model_payload(slot, kind, word[137], -1);
+        fifo_accepted[present_fifo]++;
         send   = present_send;
         record = send_record[send];
         send_sent[send][kind]++;
@@ -1013,6 +1065,8 @@ module rfd_tb;
         continue;
       if (fifo % 2 == 1 && hold_chroma_lane == fifo / 2)
         continue;
+      if (fifo % 2 == 0 && hold_luma)
+        continue;
       if (!space_allowed(fifo))
         continue;
       candidates.push_back(fifo);
@@ -1058,6 +1112,11 @@ module rfd_tb;
     space_history[1] = space_history[0];
     space_history[0] = cmp_space;
     space_low_seen   = space_low_seen | ~cmp_space;
+    for (int fifo = 0; fifo < FIFOS; fifo++) begin
+      if (cmp_space[fifo])
+        room_allowance[fifo] = fifo_accepted_previous[fifo] + SPACE_ROOM_BEATS;
+      fifo_accepted_previous[fifo] = fifo_accepted[fifo];
+    end
     path_up_cycles   = core_rst_n && fabric_rst_n ? path_up_cycles + 1 : 0;
     if (fabric_mode == MODE_TILES && present_valid && cmp_valid && !cmp_ready && path_up_cycles > RESET_SETTLE) begin
       ready_wait++;
@@ -1392,6 +1451,20 @@ module rfd_tb;
     end
   endtask
 
+  // Waits until no beat has been taken for the given number of fabric cycles
+  task automatic wait_input_quiet(input int cycles);
+    longint seen;
+    int     quiet;
+
+    seen  = input_beats;
+    quiet = 0;
+    while (quiet < cycles) begin
+      @(posedge fabric_clk);
+      quiet = input_beats == seen ? quiet + 1 : 0;
+      seen  = input_beats;
+    end
+  endtask
+
   task automatic wait_headers(input int count);
     while (headers_accepted < count) begin
       @(posedge core_clk);
@@ -1478,6 +1551,7 @@ module rfd_tb;
   task automatic run_throughput(input string name, input string figure);
     int first;
     int count;
+    int cycles;
 
     first = load_records(name, count);
     power_up(100.0);
@@ -1494,7 +1568,10 @@ module rfd_tb;
       fail($sformatf("%0d of %0d tiles completed", tiles_done, count));
     $display("compressed input: %0d fabric cycles with a beat taken, %0d with a beat refused by cmp_ready, %0d with beats waiting for cmp_space or a header",
              fabric_busy_cycles, fabric_refused_cycles, fabric_empty_cycles);
-    $display("FIGURE %s %0d", figure, tile_cycles_figure());
+    cycles = tile_cycles_figure();
+    $display("FIGURE %s %0d", figure, cycles);
+    if (cycles > TILE_CYCLES_LIMIT)
+      fail($sformatf("%s: %0d cycles a tile, above the limit of %0d", name, cycles, TILE_CYCLES_LIMIT));
     check_counters(name);
   endtask
 
@@ -1539,9 +1616,15 @@ module rfd_tb;
   // ----------------------------------------------------------------------------
   // Run: code and prediction extremes
   // ----------------------------------------------------------------------------
+  localparam int PADDED_NOISE_TILES = 16;
+  localparam int PADDED_TILES       = 12;
+
   task automatic run_content();
     string names[$];
     int    total;
+    int    worst;
+    int    workload;
+    int    count;
 
     names = '{"escape", "extreme_codes", "flat_chroma", "edge_chroma", "alpha_limits", "outlier"};
     power_up(100.0);
@@ -1571,6 +1654,27 @@ module rfd_tb;
     if (tiles_done != total)
       fail($sformatf("%0d of %0d tiles completed", tiles_done, total));
     check_counters("content cases");
+
+    // Each lane ends the codes of these tiles while words of the same
+    // substream are still to be read, at every phase of its refill, and the
+    // tile behind starts at its own first word. The refill runs to the end
+    // of a tile for luma in the noise tiles and for chroma in the 2:1 tiles.
+    section("codes ending before their substreams");
+    worst      = load_records("worst", count);
+    workload   = load_records("workload", count);
+    luma_first = 1'b0;
+    ready_mode = READY_ALWAYS;
+    for (int i = 0; i < PADDED_NOISE_TILES; i++)
+      tile_work.push_back(padded_record(worst + i, $urandom_range(8, 3), $urandom_range(8, 3)));
+    for (int i = 0; i < PADDED_TILES; i++)
+      tile_work.push_back(padded_record(workload + i, $urandom_range(6, 1), $urandom_range(6, 1)));
+    for (int i = PADDED_TILES; i < PADDED_TILES + LANES; i++)
+      tile_work.push_back(workload + i);
+    total += PADDED_NOISE_TILES + PADDED_TILES + LANES;
+    wait_drained();
+    if (tiles_done != total)
+      fail($sformatf("%0d of %0d tiles completed", tiles_done, total));
+    check_counters("codes ending before their substreams");
   endtask
 
   // ----------------------------------------------------------------------------
@@ -1691,6 +1795,9 @@ module rfd_tb;
   // ----------------------------------------------------------------------------
   // Run: output stall and full lane FIFOs
   // ----------------------------------------------------------------------------
+  localparam int ROOM_ROUNDS       = 4;
+  localparam int ROOM_CHROMA_BEATS = 29;
+
   task automatic run_stall();
     longint output_beats_stalled;
     int workload;
@@ -1769,6 +1876,28 @@ module rfd_tb;
     lane_enable_write(32'hF);
     wait_enable_applied(15);
     check_counters("short substreams into a stalled lane");
+
+    // Chroma sent before its luma stops in the lane, so each high flag is
+    // taken as room for nine beats of a FIFO that nothing reads. Each round
+    // adds 29 beats to every chroma FIFO's read count, so over four rounds
+    // the count takes every value modulo four while the flag is tested.
+    section("room promised by cmp_space");
+    room_rule  = 1'b1;
+    ready_mode = READY_ALWAYS;
+    done       = tiles_done;
+    for (int round = 0; round < ROOM_ROUNDS; round++) begin
+      hold_luma = 1'b1;
+      for (int lane = 0; lane < LANES; lane++)
+        tile_work.push_back(flat_record(60 + LANES * round + lane, 1, ROOM_CHROMA_BEATS, 1, ROOM_CHROMA_BEATS));
+      wait_headers(headers_accepted + LANES);
+      wait_input_quiet(100);
+      hold_luma = 1'b0;
+      wait_drained();
+    end
+    room_rule = 1'b0;
+    if (tiles_done != done + ROOM_ROUNDS * LANES)
+      fail($sformatf("%0d of %0d tiles completed under the room rule", tiles_done - done, ROOM_ROUNDS * LANES));
+    check_counters("room promised by cmp_space");
   endtask
 
   // ----------------------------------------------------------------------------
@@ -2485,6 +2614,11 @@ module rfd_tb;
     scan_in      = '0;
     for (int i = 0; i < 3; i++)
       space_history[i] = '0;
+    for (int fifo = 0; fifo < FIFOS; fifo++) begin
+      fifo_accepted[fifo]          = 0;
+      fifo_accepted_previous[fifo] = 0;
+      room_allowance[fifo]         = 0;
+    end
     for (int slot = 0; slot < SLOTS; slot++) begin
       slot_open[slot][0] = 1'b0;
       slot_open[slot][1] = 1'b0;

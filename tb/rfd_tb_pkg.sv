@@ -14,6 +14,7 @@ package rfd_tb_pkg;
   localparam int LUMA_OUT_BEATS    = 160;
   localparam int CHROMA_OUT_BEATS  = 80;
   localparam int TILE_OUT_BEATS    = 240;
+  localparam int TILE_CYCLES_LIMIT = 1170;
 
   // --------------------------------------------------------------------------
   // Register map
