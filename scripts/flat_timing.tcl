@@ -190,17 +190,20 @@ proc level_inputs {level} {
     set signoff [file join $::root build signoff $level]
     set flow    [file join $::root build flow $level results asap7 $level base]
     if {[file readable [file join $signoff layout final.v]]} {
-        return [list [file join $signoff layout final.v] [file join $signoff parasitics $::corner.spef]]
+        return [list [file join $signoff layout final.v] [file join $signoff parasitics $::extraction.spef]]
     }
     return [list [file join $flow 6_final.v] [file join $flow 6_final.spef]]
 }
+
+# Sign-off names its extractions by corner
+set extraction [dict get {slow SS fast FF typical TT} $corner]
 
 lassign [level_inputs rfd_top]  top_netlist  top_spef
 lassign [level_inputs rfd_lane] lane_netlist lane_spef
 set top_netlist  [env_or FLAT_TOP_NETLIST  $top_netlist]
 set lane_netlist [env_or FLAT_LANE_NETLIST $lane_netlist]
-set top_spef     [string map [list CORNER $corner] [env_or FLAT_TOP_SPEF  $top_spef]]
-set lane_spef    [string map [list CORNER $corner] [env_or FLAT_LANE_SPEF $lane_spef]]
+set top_spef     [string map [list CORNER $extraction] [env_or FLAT_TOP_SPEF  $top_spef]]
+set lane_spef    [string map [list CORNER $extraction] [env_or FLAT_LANE_SPEF $lane_spef]]
 set sdc_files    [concat [list [file join $root constraints rfd_top.sdc]] [env_or FLAT_SDC_EXTRA ""]]
 set lane_count   [env_or FLAT_LANE_COUNT 4]
 
