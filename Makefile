@@ -87,12 +87,17 @@ abstract:
 # ECO on the routed level
 # ----------------------------------------------------------------------------
 
-# Slew repair on 5_route.odb, which it rewrites, then fill, the final report
-# and GDS again. The do- targets run each step whatever the file dates.
+# Slew and clock-layer repair on 5_route.odb, which it rewrites, the
+# final report, then setup repair by cell swap on its extraction, and the
+# final report and GDS again. The do- targets run each step whatever the file
+# dates.
 .PHONY: eco
 eco:
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' \
 	    RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-finish
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' \
+	    RUN_SCRIPT=$(CURDIR)/flow/common/eco_timing.tcl RUN_LOG_NAME_STEM=5_5_eco_timing run
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-finish do-gds
 
 # ----------------------------------------------------------------------------

@@ -1,11 +1,15 @@
 # ============================================================================
 # eco.tcl
-# Slew repair on the routed level
+# Slew and clock-layer repair on the routed level
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_thread_count $::env(NUM_CORES)
+
+# The flow's stage scripts set these themselves. Without them the repair of
+# one ECO put HB1xp67 and HB2xp67 delay cells on data paths.
+set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
 set die   [$block getDieArea]
@@ -19,6 +23,22 @@ set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
+
+proc destroy_wire {net} {
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        return 0
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return 0
+    }
+    odb::dbWire_destroy $wire
+    return 1
+}
+
+# ----------------------------------------------------------------------------
+# Signal nets
+# ----------------------------------------------------------------------------
 
 # Layers and adjustments of the flow's global route
 source $::env(FASTROUTE_TCL)
@@ -84,8 +104,12 @@ foreach bterm [$block getBTerms] {
 # Repair
 # ----------------------------------------------------------------------------
 
+# The placement estimate read the lane's worst slew pins under 64 ps where
+# sign-off read 80, so slew is repaired to 25% under the limit here. With
+# sign-off's extraction read instead, the new buffers' nets had no
+# parasitics, and the lane came back with 74 slew misses.
 estimate_parasitics -placement
-repair_design -slew_margin $::env(SLEW_MARGIN)
+repair_design -slew_margin 25
 
 # Only moved, new and resized cells are legalized, so that a neighbour
 # pushed aside does not send its nets, clock nets among them, to be routed
@@ -105,10 +129,6 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# ----------------------------------------------------------------------------
-# Routing
-# ----------------------------------------------------------------------------
-
 # Nets of moved, new and resized cells lose their wires
 set touched [dict create]
 foreach inst [$block getInsts] {
@@ -119,18 +139,6 @@ foreach inst [$block getInsts] {
     }
 }
 
-proc destroy_wire {net} {
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-        return 0
-    }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        return 0
-    }
-    odb::dbWire_destroy $wire
-    return 1
-}
-
 set rerouted 0
 dict for {name inst} $touched {
     foreach iterm [$inst getITerms] {
@@ -139,17 +147,142 @@ dict for {name inst} $touched {
 }
 puts "eco: $moved buffers moved, [dict size $touched] cells changed, $rerouted nets to route again"
 
+global_route -end_incremental -allow_congestion
+
+# ----------------------------------------------------------------------------
+# Clock trunks
+# ----------------------------------------------------------------------------
+
+# The global router keeps a clock net on the clock layers only when no
+# register clock pin hangs on it, and a clock gate's clock pin is one. The
+# lane's trunk nets that drive clock gates got M4 and M5 guides so. The
+# incremental router takes up only nets whose pins moved, so the guides of
+# every trunk net, from a clock port to the input of the last stage before
+# the sinks, are redrawn here. Each run goes to M6 when horizontal and to M7
+# when vertical, a pin's gcell keeps a column of every layer, and each end of
+# a run gets M6 and M7 for the via between them.
+set pending {}
+foreach port {core_clk fabric_clk reg_clk} {
+    set bterm [$block findBTerm $port]
+    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+        lappend pending [$bterm getNet]
+    }
+}
+
+set trunks {}
+while {[llength $pending]} {
+    set net     [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set stages  {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || ([$master findMTerm CLK] ne "NULL" && ![string match ICG* [$master getName]])} {
+            continue
+        }
+        foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend stages [$output getNet]
+            }
+        }
+    }
+    set loaded {}
+    foreach stage $stages {
+        foreach iterm [$stage getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loaded $stage
+                break
+            }
+        }
+    }
+    if {[llength $loaded]} {
+        lappend trunks $net
+        lappend pending {*}$loaded
+    }
+}
+
+set tech   [ord::get_db_tech]
+set grid   [[$block getGCellGrid] getGridX]
+set gcell  [expr {[lindex $grid 1] - [lindex $grid 0]}]
+set layers {}
+foreach name {M1 M2 M3 M4 M5 M6 M7} {
+    lappend layers [$tech findLayer $name]
+}
+
+set lowered 0
+foreach net $trunks {
+    set boxes  [dict create]
+    set pins   {}
+    set joints {}
+    foreach guide [$net getGuides] {
+        set box   [$guide getBox]
+        set x1    [$box xMin]
+        set y1    [$box yMin]
+        set x2    [$box xMax]
+        set y2    [$box yMax]
+        if {$x2 - $x1 == $gcell && $y2 - $y1 == $gcell} {
+            if {[$guide isConnectedToTerm]} {
+                lappend pins [list $x1 $y1]
+            } else {
+                lappend joints [list $x1 $y1]
+            }
+            continue
+        }
+        if {[[$guide getLayer] getRoutingLevel] < 6} {
+            incr lowered
+        }
+        set level [expr {$x2 - $x1 > $y2 - $y1 ? 6 : 7}]
+        dict set boxes [list $level $x1 $y1 $x2 $y2] 1
+        lappend joints [list $x1 $y1] [list [expr {$x2 - $gcell}] [expr {$y2 - $gcell}]]
+    }
+    foreach joint [lsort -unique $joints] {
+        lassign $joint x y
+        foreach level {6 7} {
+            dict set boxes [list $level $x $y [expr {$x + $gcell}] [expr {$y + $gcell}]] 1
+        }
+    }
+    foreach pin [lsort -unique $pins] {
+        lassign $pin x y
+        foreach level {1 2 3 4 5 6 7} {
+            dict set boxes [list $level $x $y [expr {$x + $gcell}] [expr {$y + $gcell}]] 1
+        }
+    }
+
+    foreach guide [$net getGuides] {
+        odb::dbGuide_destroy $guide
+    }
+    dict for {key unused} $boxes {
+        lassign $key level x1 y1 x2 y2
+        set above $level
+        if {$x2 - $x1 == $gcell && $y2 - $y1 == $gcell} {
+            set above [expr {min($level + 1, 7)}]
+        }
+        set layer [lindex $layers [expr {$level - 1}]]
+        set guide [odb::dbGuide_create $net $layer [lindex $layers [expr {$above - 1}]] [odb::Rect -args $x1 $y1 $x2 $y2] 0]
+        if {$level == 1} {
+            $guide setIsConnectedToTerm 1
+        }
+    }
+    destroy_wire $net
+}
+puts "eco: [llength $trunks] clock trunk nets redrawn, $lowered runs moved up to M6 and M7"
+
 # Routed again in a new session, the untouched clock wires of the lane broke
 # their own double-spacing rule against the rails 223 times on M1 and M2,
 # with no edit at all. Without the rules the same route read 0 violations.
-# The clock wires keep the spacing that they were routed with.
+# Wires that stay keep the spacing that they were routed with, and the trunk
+# nets keep their rules.
 foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
+    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
         $net setNonDefaultRule NULL
     }
 }
 
-global_route -end_incremental -allow_congestion
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
 
 # A pin left without access point stops the router. Its net loses its wires
 # and the route starts again, at most three times.
