@@ -408,6 +408,46 @@ Each run that decided something is listed in the following table. Timing is the 
      - n/a
      - 0
      - n/a
+   * - rfd_lane ECO, sign-off extraction (variant of runs/13, build/flow_l6, failed)
+     - sign-off routing, electrical, slack, clocks
+     - -11.8 at sign-off
+     - -313 at sign-off
+     - +11.6 at sign-off
+     - n/a
+     - 0
+     - n/a
+   * - rfd_lane ECO, edits before the route (variant of runs/13, build/flow_l7, failed)
+     - sign-off routing, electrical, slack, clocks
+     - -9.9 at sign-off
+     - -64 at sign-off
+     - not read
+     - n/a
+     - 142 opens
+     - n/a
+   * - rfd_lane cell swap on build/flow_l7 (variant of runs/13, build/flow_l9, not kept)
+     - sign-off routing, electrical, slack, clocks
+     - +6.2 at sign-off
+     - 0
+     - +11.6 at sign-off
+     - n/a
+     - 142 opens
+     - n/a
+   * - rfd_lane ECO, trunk guides redrawn (variant of runs/13, build/flow_l10, failed)
+     - final stage
+     - -88.5
+     - -2,062
+     - not read
+     - n/a
+     - 0
+     - n/a
+   * - rfd_top, detailed route again (5285090, build/flow_td, stopped)
+     - detailed route
+     - not read
+     - not read
+     - not read
+     - n/a
+     - 818 after pass 13
+     - n/a
 
 The sign-off function and CI runs are given in the following table.
 
@@ -451,6 +491,10 @@ CI at 55604f3              55604f3         CI PASS in 35 min, clean clone, empty
 so/pend_top, pend_lane     76e3168         lock and design pass with the pending rows of run 12
 so/lane_eco                8080de4         ECO'd lane: routing passes, slack -7.5 ps, 13 slew pins (runs/12)
 so/pend_lane2              a9cec61         lock and design pass with the updated electrical row
+mutants, both levels       325530f         bench and mutants pass, lane 30 of 30 and 20 of 20, top 30 of 30 and 19 of 20
+so/lane_eco2, lane_eco3    variants        ECO'd lanes fail slack, lane_eco3 also routing with 142 opens (runs/13)
+so/lane_eco4               variant         cell swap passes slack at +6.2 ps, routing fails on the same opens
+pend13_top, pend13_lane    5285090         lock and design pass with the pending rows of run 13
 =========================  ==============  ==================================================
 
 The records are these.
@@ -467,3 +511,4 @@ The records are these.
 - runs/10_first_full_pass.rst: clock trees, routing and the lane's whole sign-off run.
 - runs/11_rebuilt_lane_top_outline.rst: the rebuilt lane's sign-off run and ECO, and the top's new outline.
 - runs/12_top_pin_access_and_routing.rst: the lanes' pin access, the top's routing and scan budgets, and the lane's ECO.
+- runs/13_lane_eco_clock_trunks_top_route.rst: the lane's ECO attempts, its clock trunks, the top's stalled detailed route and the new bench sections.
