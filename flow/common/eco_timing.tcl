@@ -12,10 +12,10 @@ set_thread_count $::env(NUM_CORES)
 set_dont_use $::env(DONT_USE_CELLS)
 
 # The final stage's extraction gave the routed lane the same worst setup
-# slack as sign-off, to the picosecond. The placement estimate is made first
-# only so that the resizer does not start the incremental global route, whose
-# callback crashed on the first cell swap (SIGSEGV in addDirtyNet).
-estimate_parasitics -placement
+# slack as sign-off, to the picosecond. On a lane routed by the ECO's
+# mended order the first swap stopped with SIGSEGV in the global router's
+# callback (addDirtyNet), with a placement estimate made first and with
+# every guide taken off, and the cause is not found.
 read_spef $::env(RESULTS_DIR)/6_final.spef
 
 # Only cells of the same footprint are swapped in, mostly of another
