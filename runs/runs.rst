@@ -440,6 +440,14 @@ Each run that decided something is listed in the following table. Timing is the 
      - n/a
      - 0
      - n/a
+   * - rfd_lane ECO, mended order (b01763a, build/flow_l11)
+     - sign-off routing, electrical, slack
+     - -20.1 at sign-off (scan_out[1]), -1.1 inside
+     - -21
+     - +8.4 at sign-off
+     - n/a
+     - 0
+     - n/a
    * - rfd_top, detailed route again (5285090, build/flow_td, stopped)
      - detailed route
      - not read
@@ -494,7 +502,10 @@ so/pend_lane2              a9cec61         lock and design pass with the updated
 mutants, both levels       325530f         bench and mutants pass, lane 30 of 30 and 20 of 20, top 30 of 30 and 19 of 20
 so/lane_eco2, lane_eco3    variants        ECO'd lanes fail slack, lane_eco3 also routing with 142 opens (runs/13)
 so/lane_eco4               variant         cell swap passes slack at +6.2 ps, routing fails on the same opens
-pend13_top, pend13_lane    5285090         lock and design pass with the pending rows of run 13
+pend13_top, pend13_lane    66e8b36         lock and design pass with the pending rows of run 13
+so/lane_eco6               b01763a         ECO'd lane passes routing and slew, setup -1.1 ps and -20.1 ps at scan_out[1]
+CI at 66e8b36              66e8b36         CI PASS in 77 min on a loaded machine, clean clone, empty HOME
+pend13b_top, pend13b_lane  60de319         lock and design pass with the updated clock-layer row
 =========================  ==============  ==================================================
 
 The records are these.
