@@ -30,7 +30,7 @@ The fourth attempt (build/flow_l10) made the edits inside the incremental route 
 
 The fifth attempt (build/flow_l11, eco.tcl of commit b01763a with four threads) moved the same three buffers and repaired slew with the flow's cell list. Its detailed route ended with 0 violations after 1,370, 113, 77, 2, 2 and 0. The final stage then read -13.1 ps of setup. The cell-swap stage stopped again on the same fault in the router's callback, with a placement estimate made first and also with every guide taken off, so its cause is not found, and that stage was not applied. The clock-layer report read 79.6 um outside M6 and M7 beyond pin access on 25 of 110 trunk nets, with 1,086 um on M7.
 
-A sign-off run of routing, electrical and slack on that lane (``--only routing,electrical,slack``, /var/cache/rfd-so/lane_eco6) passed routing with no open net and passed every slew limit. The electrical item failed only on its pending row, which matched no failure. Setup failed by 1.1 ps at one register in the chroma decoder and by 20.1 ps at scan_out[1] in the functional mode, from luma_recon's pair_row_odd register through the moved output buffer. Hold read +8.4 ps at FF, against +11.6 ps before, so the rerouted trunks moved the clock arrivals by a few picoseconds. This lane is the best routed lane so far but is not yet the lane of record, since it has no views, no whole run and misses setup.
+A sign-off run of routing, electrical and slack on that lane (``--only routing,electrical,slack``, so/lane_eco6) passed routing with no open net and passed every slew limit. The electrical item failed only on its pending row, which matched no failure. Setup failed by 1.1 ps at one register in the chroma decoder and by 20.1 ps at scan_out[1] in the functional mode, from luma_recon's pair_row_odd register through the moved output buffer. Hold read +8.4 ps at FF, against +11.6 ps before. The rerouted trunks are the likely cause of both changes, which was not checked path by path. This lane is the best routed lane so far but is not yet the lane of record, since it has no views, no whole run and misses setup.
 
 5. The top's detailed route
 ===========================
