@@ -35,7 +35,9 @@ A sign-off run of routing, electrical and slack on that lane (``--only routing,e
 5. The top's detailed route
 ===========================
 
-The detailed route of run 12 was run again from the same global route with eight threads. It read the same 32,037 violations after its first pass and then fell slowly, as the following table gives. The last three passes took 13 to 16 minutes each and removed under 10% each, and the violations were spread over M2 to M7 (eolKeepOut, Short, Metal Spacing, EOL and cut spacing). At 818 violations after 13 passes and 3 h 20 min the run was stopped as not converging.
+The detailed route of run 12 was run again from the same global route with eight threads. It read the same 32,037 violations after its first pass and then fell slowly, as the following table gives. The last three passes took 13 to 16 minutes each and removed under 10% each, and the violations were spread over M2 to M7 (eolKeepOut, Short, Metal Spacing, EOL and cut spacing), most of them on M2 to M4. At 818 violations after 13 passes and 3 h 20 min the run was stopped as not converging.
+
+The router's own report after the tenth pass of the stopped run (5_route_drc.rpt-10.rpt, 922 markers) places 890 of them within x 130 to 150 um and y 0 to 10 um, at the south edge of the column. The header SRAM stands at x 113.4 to 130.1 um and y 0 to 21.6 um, flush with that edge, with its pins on its east side at x 130 um. The 692 pins of the compressed input and the display input begin at x 130.2 um on M5 and M7, and 1,747 cells stand in those 200 um2. The SRAM's pin escape, the south pins and the intake's and pass-through's input registers all meet there, and the other markers are scattered (8 in the north-west corner of the column). The next change is to keep that corner less dense or to move the SRAM off the edge, judged at global route.
 
 The route was started again with ten passes (``DETAILED_ROUTE_END_ITERATION=10``), twelve threads and no antenna repair after it, to give a routed database with its violations and the router's report of where they lie. That is a diagnostic build, not a flow setting, and it does not change the committed flow.
 
