@@ -506,7 +506,7 @@ pend13_top, pend13_lane    66e8b36         lock and design pass with the pending
 so/lane_eco6               b01763a         ECO'd lane passes routing and slew, setup -1.1 ps and -20.1 ps at scan_out[1]
 CI at 66e8b36              66e8b36         CI PASS in 77 min on a loaded machine, clean clone, empty HOME
 pend13b_top, pend13b_lane  60de319         lock and design pass with the updated clock-layer row
-pend13c_top, pend13c_lane  d4188a5         lock and design pass with the route_top row naming the corner
+pend13c_top, pend13c_lane  438fc3d         lock and design pass with the route_top row naming the corner
 =========================  ==============  ==================================================
 
 The records are these.
