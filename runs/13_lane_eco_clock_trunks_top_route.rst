@@ -5,7 +5,7 @@ Run 13: the lane's ECO, its clock trunks and the top's detailed route
 1. Runs
 =======
 
-The top's detailed route of run 12 had been stopped at the end of the last session, so it was started again from its global route (build/flow_td/rfd_top, eight threads). Beside it, the lane's ECO was run six times on copies of the routed lane of run 11 (build/flow_l6 to build/flow_l11), with four to seven threads, and a probe of the clock trunks ran on a further copy with three threads. The attempts before the last used earlier versions of eco.tcl, and the last used the committed one. Every lane figure below comes from a sign-off run with ``--only`` on that copy, so none of them is a recorded sign-off figure. Paths through the SRAMs rest on their typical-only views and are estimates.
+The top's detailed route of run 12 had been stopped at the end of the last session, so it was started again from its global route (build/flow_td/rfd_top, eight threads). Beside it, the lane's ECO was run six times on copies of the routed lane of run 11 (build/flow_l6 to build/flow_l11), with four to seven threads, and a probe of the redrawn trunk guides ran on a further copy with three threads. The probe's time-out stopped it in its second routing pass at 94 violations, so the fourth attempt below carried the same change through. The attempts before the last used earlier versions of eco.tcl, and the last used the committed one. Every lane figure below comes from a sign-off run with ``--only`` on that copy, so none of them is a recorded sign-off figure. Paths through the SRAMs rest on their typical-only views and are estimates.
 
 2. The lane's ECO with sign-off's extraction
 ============================================
@@ -112,4 +112,4 @@ M6, um and nets
 9. Not run
 ==========
 
-The lane of build/flow_l11 has no timing views, no GDS from its last stage, no whole sign-off run and no drc or lvs, and its setup misses were not repaired. The cell-swap stage has not run on a lane without opens. The top has no routed database, so its GDS, its whole sign-off run in both modes, flat timing, its clock-layer report and the scan shift on its final netlists were not run. The ten-pass diagnostic route of the top had not ended at this record's commit.
+The lane of build/flow_l11 has no timing views, no GDS from its last stage, no whole sign-off run and no drc or lvs, and its setup misses were not repaired. The cell-swap stage has not run on a lane without opens. The top has no routed database, so its GDS, its whole sign-off run in both modes, flat timing, its clock-layer report and the scan shift on its final netlists were not run. The diagnostic route of the top ended after eleven passes (the first pass and ten more) with 922 violations, and wrote its routed database and its final-stage netlist and extraction, but its final report and GDS had not ended at this record's commit. It is not a database of record.

@@ -456,6 +456,14 @@ Each run that decided something is listed in the following table. Timing is the 
      - n/a
      - 818 after pass 13
      - n/a
+   * - rfd_top, eleven-pass diagnostic route (5285090, build/flow_td)
+     - detailed route, 922 violations left by design of the run
+     - not read
+     - not read
+     - not read
+     - n/a
+     - 922 after pass 11
+     - n/a
 
 The sign-off function and CI runs are given in the following table.
 
