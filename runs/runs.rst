@@ -457,7 +457,7 @@ Each run that decided something is listed in the following table. Timing is the 
      - 818 after pass 13
      - n/a
    * - rfd_top, eleven-pass diagnostic route (5285090, build/flow_td)
-     - detailed route, 922 violations left by design of the run
+     - detailed route held to eleven passes
      - not read
      - not read
      - not read
