@@ -42,6 +42,28 @@ foreach row [[ord::get_db_block] getRows] {
 }
 
 # ----------------------------------------------------------------------------
+# South pin strip
+# ----------------------------------------------------------------------------
+
+# The top's 692 south pins drop through M2 and M3 to the input buffers in
+# the column's first rows, where detailed routing jammed beside the header
+# SRAM. The die's first five rows are cut, which only the column east of
+# the SRAM would hold cells in. A hard blockage there instead left the taps
+# and end caps of those rows outside any row (DPL-0004).
+if {$::env(DESIGN_NAME) eq "rfd_top"} {
+    set strip  [expr {[$die yMin] + 5 * [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]}]
+    set cut    0
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] < $strip} {
+            odb::dbRow_destroy $row
+            incr cut
+        }
+    }
+    puts [format "south pin strip: %d rows cut under %.3f um" $cut [microns $strip]]
+}
+
+# ----------------------------------------------------------------------------
 # Check and report
 # ----------------------------------------------------------------------------
 

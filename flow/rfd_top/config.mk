@@ -70,6 +70,10 @@ export IO_PLACER_H     = M4 M6
 export IO_PLACER_V     = M5 M7
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 
+# The flow's pin placement packed those pins beside the header SRAM, which
+# the detailed router could not clear. They are spread in their order.
+export POST_IO_PLACEMENT_TCL = $(FLOW_COMMON)/io_spread.tcl
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------

@@ -1,0 +1,76 @@
+# ============================================================================
+# io_spread.tcl
+# Even steps for the top's south pins
+# ============================================================================
+
+# The pin placer packs the south pins against the logic that reads them,
+# 505 of 692 into the 25 um beside the header SRAM, and detailed routing
+# left 890 violations there. The flow's placement gives their order, and
+# they are then fixed in that order at even steps over the whole column.
+# Sourced after the flow has written its database, so it writes it again.
+
+source [file join [file dirname [info script]] floorplan.tcl]
+
+# Pins keep the order of their first placement and take every track of M5
+# and M7 in turn that lies outside the straps' spans, at an even step.
+proc spread_south_pins {names from to exclusions} {
+    set block [ord::get_db_block]
+    set unit  [$block getDbUnitsPerMicron]
+
+    set excluded {}
+    foreach {flag item} $exclusions {
+        lassign [split [lindex [split $item :] 1] -] low high
+        lappend excluded [list [expr {round($low * $unit)}] [expr {round($high * $unit)}]]
+    }
+
+    set slots {}
+    foreach name {M5 M7} {
+        set layer [[ord::get_db_tech] findLayer $name]
+        set grid  [$block findTrackGrid $layer]
+        set half  [expr {[$layer getWidth] / 2}]
+        foreach x [$grid getGridX] {
+            if {$x - $half < round($from * $unit) + [$layer getPitch] ||
+                $x + $half > round($to * $unit) - [$layer getPitch]} {
+                continue
+            }
+            set clear 1
+            foreach span $excluded {
+                if {$x + $half >= [lindex $span 0] && $x - $half <= [lindex $span 1]} {
+                    set clear 0
+                    break
+                }
+            }
+            if {$clear} {
+                lappend slots [list $x $name]
+            }
+        }
+    }
+    set slots [lsort -integer -index 0 $slots]
+
+    set pins {}
+    foreach name $names {
+        set bpin [lindex [[$block findBTerm $name] getBPins] 0]
+        set box  [$bpin getBBox]
+        lappend pins [list $name [expr {([$box xMin] + [$box xMax]) / 2}]]
+    }
+    set pins [lsort -integer -index 1 $pins]
+
+    set count [llength $pins]
+    if {[llength $slots] < 2 * $count} {
+        error "[llength $slots] track slots for $count south pins"
+    }
+    for {set index 0} {$index < $count} {incr index} {
+        set name [lindex $pins $index 0]
+        lassign [lindex $slots [expr {int(($index + 0.5) * [llength $slots] / $count)}]] x layer
+        place_pin -pin_name $name -layer $layer -location [list [microns $x] 0] \
+            -force_to_die_boundary
+    }
+    puts [format "io: %d south pins spread over %d track slots from %.3f to %.3f um" \
+        $count [llength $slots] $from $to]
+}
+
+set south [lmap port [get_ports {cmp_* disp_in_*}] {get_full_name $port}]
+spread_south_pins $south $column_x0 $column_x1 [strap_exclusions bottom {M5 M7} 0.060]
+
+orfs_write_db $::env(RESULTS_DIR)/3_2_place_iop.odb
+write_pin_placement $::env(RESULTS_DIR)/3_2_place_iop.tcl
