@@ -55,6 +55,57 @@ global_route -start_incremental
 # chain's last flop. The port's wire broke the slew limit (192 ps at SS).
 # Buffers within 30 um of their pins stay, since 56 of them moved to the
 # south edge crowded its pins until global routing failed (GRT-0232).
+# A moved buffer's input wire grows by the move. Left to repair_design,
+# the 82 um wire to scan_out[1] got eleven BUFx2 cells 6 um apart, which
+# took 318 ps and missed setup by 20.1 ps at SS. Repeaters of BUFx6f at even
+# steps of at most 25 um carry it instead.
+proc add_repeaters {buffer} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+    set step   [expr {25.0 * [$block getDbUnitsPerMicron]}]
+
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm isInputSignal]} {
+            set input $iterm
+        }
+    }
+    set net    [$input getNet]
+    set driver {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq ""} {
+        return
+    }
+
+    set from  [$driver getBBox]
+    set to    [$buffer getBBox]
+    set x1    [expr {([$from xMin] + [$from xMax]) / 2}]
+    set y1    [expr {([$from yMin] + [$from yMax]) / 2}]
+    set x2    [expr {([$to xMin] + [$to xMax]) / 2}]
+    set y2    [expr {([$to yMin] + [$to yMax]) / 2}]
+    set count [expr {int(ceil((abs($x2 - $x1) + abs($y2 - $y1)) / $step)) - 1}]
+
+    $input disconnect
+    set previous $net
+    for {set index 1} {$index <= $count} {incr index} {
+        set name     "eco_repeater_[$buffer getName]_$index"
+        set repeater [odb::dbInst_create $block $master $name]
+        set fraction [expr {double($index) / ($count + 1)}]
+        $repeater setLocation [expr {round($x1 + $fraction * ($x2 - $x1))}] \
+            [expr {round($y1 + $fraction * ($y2 - $y1))}]
+        $repeater setPlacementStatus PLACED
+        set next [odb::dbNet_create $block "${name}_net"]
+        [$repeater findITerm A] connect $previous
+        [$repeater findITerm Y] connect $next
+        set previous $next
+    }
+    $input connect $previous
+    puts "eco: [$buffer getName] fed through $count repeaters"
+}
+
 set inside 1.0
 set moved  0
 foreach bterm [$block getBTerms] {
@@ -97,6 +148,7 @@ foreach bterm [$block getBTerms] {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     puts [format "eco: %s moved %.1f um to its pin %s" [$buffer getName] [microns $gap] [$bterm getName]]
+    add_repeaters $buffer
     incr moved
 }
 

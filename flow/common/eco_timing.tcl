@@ -1,33 +1,83 @@
 # ============================================================================
 # eco_timing.tcl
-# Setup repair by cell swap on the routed level
+# Setup repair by threshold-voltage swap on the routed level
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
-set_thread_count $::env(NUM_CORES)
-
-# The flow's stage scripts set these themselves. Without them the repair of
-# one ECO put HB1xp67 and HB2xp67 delay cells on data paths.
-set_dont_use $::env(DONT_USE_CELLS)
 
 # The final stage's extraction gave the routed lane the same worst setup
-# slack as sign-off, to the picosecond. On a lane routed by the ECO's
-# mended order the first swap stopped with SIGSEGV in the global router's
-# callback (addDirtyNet), with a placement estimate made first and with
-# every guide taken off, and the cause is not found.
+# slack as sign-off, to the picosecond
 read_spef $::env(RESULTS_DIR)/6_final.spef
 
-# Only cells of the same footprint are swapped in, mostly of another
-# threshold voltage, so every wire stays as it was routed
-repair_timing -setup -setup_margin 5 \
-    -match_cell_footprint \
-    -skip_buffering \
-    -skip_gate_cloning \
-    -skip_pin_swap \
-    -skip_buffer_removal
+# ----------------------------------------------------------------------------
+# Swaps
+# ----------------------------------------------------------------------------
+
+# The resizer's own swap (repair_timing -match_cell_footprint) stopped with
+# SIGSEGV in the global router's callback (addDirtyNet) on clean lanes,
+# while a plain swapMaster in the same session does not. Each cell on a
+# path under the margin moves one threshold step faster, RVT to LVT to SLVT,
+# a round at a time. Twins of one cell share their footprint and pins, so
+# every wire stays as it was routed.
+proc faster_twin {master} {
+    if {![regexp {^(.*_ASAP7_75t_)(R|L)$} [$master getName] unused stem flavor]} {
+        return NULL
+    }
+    set next [dict get {R L L SL} $flavor]
+    return [[ord::get_db] findMaster $stem$next]
+}
+
+set margin     5e-12
+set hold_floor [expr {min(0.0, [sta::worst_slack_cmd min])}]
+set total      0
+
+puts [format "eco: setup %.1f ps, hold %.1f ps before swaps" \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+
+for {set round 1} {$round <= 20} {incr round} {
+    if {[sta::worst_slack_cmd max] >= $margin} {
+        break
+    }
+
+    set cells [dict create]
+    foreach end [find_timing_paths -path_delay max -slack_max $margin \
+                     -group_path_count 500 -endpoint_path_count 1] {
+        foreach pin [[$end path] pins] {
+            if {[get_property $pin direction] ne "output" || [$pin is_top_level_port]} {
+                continue
+            }
+            dict set cells [sta::sta_to_db_inst [$pin instance]] 1
+        }
+    }
+
+    # A swap that takes hold under where it began is taken back
+    set swapped 0
+    dict for {inst unused} $cells {
+        set master [$inst getMaster]
+        set twin   [faster_twin $master]
+        if {$twin eq "NULL"} {
+            continue
+        }
+        $inst swapMaster $twin
+        if {[sta::worst_slack_cmd min] < $hold_floor} {
+            $inst swapMaster $master
+            continue
+        }
+        incr swapped
+    }
+    if {!$swapped} {
+        break
+    }
+    incr total $swapped
+    puts [format "eco: round %d swapped %d cells, setup %.1f ps, hold %.1f ps" \
+        $round $swapped [expr {[sta::worst_slack_cmd max] * 1e12}] \
+        [expr {[sta::worst_slack_cmd min] * 1e12}]]
+}
+puts "eco: $total cells swapped"
 
 report_worst_slack -max
+report_worst_slack -min
 check_placement -verbose
 
 write_db $::env(RESULTS_DIR)/5_route.odb
