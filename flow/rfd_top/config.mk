@@ -12,8 +12,8 @@ export SDC_FILE    = $(PROJECT)/constraints/rfd_top.sdc
 # Macros
 # ----------------------------------------------------------------------------
 
-# The lane is a hardened block, read by its LEF and per-corner Liberty from
-# the lane's own run. The front end parses the lane's RTL too, so it needs
+# The lane is a hardened block, read by its LEF, per-corner Liberty and GDS
+# from the lane's own run. The front end parses the lane's RTL too, so it needs
 # the luma buffer's Liberty to know that macro, though the top has none.
 LANE_VIEWS ?= $(PROJECT)/build/flow/rfd_lane/results/asap7/rfd_lane/base
 
@@ -23,6 +23,7 @@ export ADDITIONAL_LEFS  = $(SLVT_LEF) \
                           $(LANE_VIEWS)/rfd_lane.lef
 export ADDITIONAL_LIBS  = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \
                           $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export ADDITIONAL_GDS  += $(LANE_VIEWS)/6_final.gds
 export SLOW_BLOCK_LIBS  = $(LANE_VIEWS)/rfd_lane_slow.lib
 export FAST_BLOCK_LIBS  = $(LANE_VIEWS)/rfd_lane_fast.lib
 export TYPICAL_BLOCK_LIBS = $(LANE_VIEWS)/rfd_lane_typical.lib
