@@ -464,6 +464,30 @@ Each run that decided something is listed in the following table. Timing is the 
      - n/a
      - 922 after pass 11
      - n/a
+   * - rfd_lane ECO with repeaters and swap loop (8df7f06, build/flow_l12)
+     - final stage
+     - 0.0 (flow estimate)
+     - 0
+     - +2.8
+     - n/a
+     - 0
+     - 5,361
+   * - rfd_lane of record, whole sign-off run (3f4b8f3, build/flow_l12)
+     - sign-off
+     - +2.3 at sign-off
+     - 0
+     - +8.4 at sign-off
+     - n/a
+     - 0
+     - 5,361
+   * - rfd_top, south pins spread (c40eb8e, build/flow_te)
+     - global route
+     - -60.9 (scan_out[13], lane view of run 13)
+     - -137
+     - +4.5
+     - 0
+     - n/a
+     - 10,731
 
 The sign-off function and CI runs are given in the following table.
 
@@ -515,6 +539,9 @@ so/lane_eco6               b01763a         ECO'd lane passes routing and slew, s
 CI at 66e8b36              66e8b36         CI PASS in 77 min on a loaded machine, clean clone, empty HOME
 pend13b_top, pend13b_lane  60de319         lock and design pass with the updated clock-layer row
 pend13c_top, pend13c_lane  438fc3d         lock and design pass with the route_top row naming the corner
+so/lane12                  8df7f06         lane of run 14 passes routing, slack and clocks, electrical fails only on its stale row
+pend14_top, pend14_lane    431afcb         lock and design pass with the pending rows of run 14
+signoff/rfd_lane           3f4b8f3         lane whole run of run 14, SIGNOFF PASS, 28 checks passed
 =========================  ==============  ==================================================
 
 The records are these.
@@ -532,3 +559,4 @@ The records are these.
 - runs/11_rebuilt_lane_top_outline.rst: the rebuilt lane's sign-off run and ECO, and the top's new outline.
 - runs/12_top_pin_access_and_routing.rst: the lanes' pin access, the top's routing and scan budgets, and the lane's ECO.
 - runs/13_lane_eco_clock_trunks_top_route.rst: the lane's ECO attempts, its clock trunks, the top's stalled detailed route and the new bench sections.
+- runs/14_top_south_pins_lane_repeaters.rst: the top's south pins and routing, the lane's repeaters and swap loop, and the whole runs.
