@@ -50,7 +50,7 @@ A sign-off run of routing, electrical, slack and clocks on the new lane (so/lane
 
 The lane's whole run (``signoff run signoff/rfd_lane.toml -D build=build/flow_l12 -j 4 --record`` at commit 3f4b8f3) passed, with 28 checks passed and frozen, antenna, rebuilt, levels, goals and record not applicable. Among its figures are setup +2.3 ps at SS, hold +8.4 ps at FF, port skew 18.8 ps, clock slew 24.5 ps, a drop of 0.315% and 26.87 mW at TT on the sustained workload. The drop and the power rest on the typical-only SRAM models and are estimates. This lane is now the lane of record, and build/signoff/rfd_lane holds its run for the top's levels check. The scan shift check passes all four chains of its routed netlist in 1,207 cycles, and the chain check passes with lengths of 1,110 to 1,111 flops.
 
-The top's whole run (``signoff run signoff/rfd_top.toml -D build=build/flow_te -D lane=build/flow_l12/rfd_lane -j 12 --record`` at commit 19f5bdf) is its first. Its checks as they came in are given in the following table.
+The top's whole run (``signoff run signoff/rfd_top.toml -D build=build/flow_te -D lane=build/flow_l12/rfd_lane -j 12 --record`` at commit 19f5bdf) is its first. It ended with SIGNOFF FAIL, 20 checks passed, equiv, rtl, structure, crossings, ir, clocks and electrical failed, and size, routing and slack open under their pending rows. Its checks are given in the following table.
 
 ===========  =======  ==========================================================================
 Check        Result   Figure or miss
@@ -73,9 +73,21 @@ structure    fail     18 lockup latches and 28 unread inputs (reg_wdata[10] and 
 crossings    fail     1,316 crossings in the functional mode with no entry, from the reset inputs into the synchronizers' first stages onward
 electrical   fail     803 pins over 75 ps at SS, worst 245 ps at disp_out_data[114]
 equiv        fail     16 of 606 lane inputs (the lanes' scan_in pins) differ from the synthesized netlist, which the top's scan stitching rewires
+rtl          fail     1,089 of 9,492 registers' next states differ from the RTL, from fit_engine.cross_carry on, and 21 lane inputs
+routing      open     the 11 router violations of section 2, under their pending row
+clocks       fail     clock slew 77.0 ps at TT at scan_lockup_12/CLK, 1 of 10,051 pins
+ir           fail     stopped, since its first bump sources lie on no wire of VDD or VSS
+exceptions   pass
+constrained  pass
+sdc          pass
+mutants      pass
+drc          pass
+levels       pass     on the lane of record's whole run
+goals        pass
+faults       pass
 ===========  =======  ==========================================================================
 
-The run had not ended when this record was written. Routing, drc, ir, mutants, rtl, clocks, sdc, constrained, exceptions, levels and faults were still running, so the run is not recorded here and its misses are not yet in signoff/pending.
+Every miss stands in signoff/pending with its figure. The run's figures are in runs/signoff.csv. Among them are 150.5 mW at TT on the sustained workload, 112.5 mW of it in the macros, an estimate on the typical-only SRAM models.
 
 5. Report lines
 ===============
@@ -122,5 +134,5 @@ Top trunk wire outside M6 and M7       not measured             505 um on 46 of 
 - The swap loop also swapped 13 clock buffers to SLVT on the lane of record. Their effect on the tree was judged only by the lane's sign-off run, which passes clocks and slack.
 - The top was built against the lane views of run 13 and signed off with those of the lane of record. Their LEFs are the same, and the top's global-route slack (-60.9 ps) is not a figure of the lane of record.
 - The top's clock trunks were not redrawn by the ECO, and its own-check report fails.
-- The flat timing and the top's scan shift on the final netlists follow the top's whole run.
-- The top's misses in structure, crossings, electrical, equivalence and shift-mode hold were not looked into beyond the run's own lines.
+- The flat timing and the top's scan shift on the final netlists were started after the top's whole run and are not in this record.
+- The top's misses in structure, crossings, electrical, equivalence, rtl, ir, clocks and shift-mode hold were not looked into beyond the run's own lines.
