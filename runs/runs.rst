@@ -488,6 +488,14 @@ Each run that decided something is listed in the following table. Timing is the 
      - 0
      - n/a
      - 10,731
+   * - rfd_top, detailed route and whole sign-off run (19f5bdf, build/flow_te)
+     - sign-off
+     - +7.7 at sign-off (functional mode)
+     - 0
+     - -470.8 (shift mode)
+     - n/a
+     - 11
+     - 10,645
 
 The sign-off function and CI runs are given in the following table.
 
@@ -542,6 +550,10 @@ pend13c_top, pend13c_lane  438fc3d         lock and design pass with the route_t
 so/lane12                  8df7f06         lane of run 14 passes routing, slack and clocks, electrical fails only on its stale row
 pend14_top, pend14_lane    431afcb         lock and design pass with the pending rows of run 14
 signoff/rfd_lane           3f4b8f3         lane whole run of run 14, SIGNOFF PASS, 28 checks passed
+CI at 431afcb              431afcb         CI PASS in 39 min, clean clone, empty HOME
+pend14b_top                5337566         lock and design pass with the top routing row
+signoff/rfd_top            19f5bdf         top's first whole run, SIGNOFF FAIL, 20 passed, 7 failed, 3 open
+pend14c_top, pend14c_lane  3a202ab         lock and design pass with the pending rows of the top's whole run
 =========================  ==============  ==================================================
 
 The records are these.
