@@ -87,7 +87,9 @@ goals        pass
 faults       pass
 ===========  =======  ==========================================================================
 
-Every miss stands in signoff/pending with its figure. The run's figures are in runs/signoff.csv. Among them are 150.5 mW at TT on the sustained workload, 112.5 mW of it in the macros, an estimate on the typical-only SRAM models.
+Every miss stands in signoff/pending with its figure.
+
+The own scripts then ran on the final netlists. The scan shift check passes all 16 chains of the top with the lanes' routed netlists in 1,834 cycles, with chain lengths of 1,737 to 1,738 and 27,805 flops. Flat timing (scripts/flat_timing.tcl, sign-off's netlists and extractions of both levels) fails four of its six runs. In the functional mode setup misses by 31.5 ps at SS at scan inputs of registers inside lanes 2 and 3 (luma_recon/pair_index[5] first, -91.6 ps in all), where the top alone reads +7.7 ps, and passes at TT and FF. Hold passes in the functional mode at every corner, +3.1 ps at FF, and the lanes' own hold margin reads +8.4 ps at FF flat, as in the lane's run. The shift mode fails hold as the top's run does (-470.8 ps at SS). The run's figures are in runs/signoff.csv. Among them are 150.5 mW at TT on the sustained workload, 112.5 mW of it in the macros, an estimate on the typical-only SRAM models.
 
 5. Report lines
 ===============
@@ -134,5 +136,5 @@ Top trunk wire outside M6 and M7       not measured             505 um on 46 of 
 - The swap loop also swapped 13 clock buffers to SLVT on the lane of record. Their effect on the tree was judged only by the lane's sign-off run, which passes clocks and slack.
 - The top was built against the lane views of run 13 and signed off with those of the lane of record. Their LEFs are the same, and the top's global-route slack (-60.9 ps) is not a figure of the lane of record.
 - The top's clock trunks were not redrawn by the ECO, and its own-check report fails.
-- The flat timing and the top's scan shift on the final netlists were started after the top's whole run and are not in this record.
+- The flat timing and the top's scan shift of section 4 read sign-off's own netlists and extractions. The SI paths that fail flat were not traced.
 - The top's misses in structure, crossings, electrical, equivalence, rtl, ir, clocks and shift-mode hold were not looked into beyond the run's own lines.
