@@ -555,7 +555,7 @@ pend14b_top                5337566         lock and design pass with the top rou
 signoff/rfd_top            19f5bdf         top's first whole run, SIGNOFF FAIL, 20 passed, 7 failed, 3 open
 pend14c_top, pend14c_lane  3a202ab         lock and design pass with the pending rows of the top's whole run
 flat timing, scan shift    19f5bdf         flat fails 4 of 6 runs (func SS setup -31.5 ps, shift hold); top scan shift 16 of 16 chains
-pend14d_top, pend14d_lane  this commit     lock and design pass with the flat timing row
+pend14d_top, pend14d_lane  a9b8d33         lock and design pass with the flat timing row
 =========================  ==============  ==================================================
 
 The records are these.
