@@ -55,6 +55,7 @@ global_route -start_incremental
 # chain's last flop. The port's wire broke the slew limit (192 ps at SS).
 # Buffers within 30 um of their pins stay, since 56 of them moved to the
 # south edge crowded its pins until global routing failed (GRT-0232).
+
 # A moved buffer's input wire grows by the move. Left to repair_design,
 # the 82 um wire to scan_out[1] got eleven BUFx2 cells 6 um apart, which
 # took 318 ps and missed setup by 20.1 ps at SS. Repeaters of BUFx6f at even

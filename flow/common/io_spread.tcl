@@ -8,6 +8,7 @@
 # left 890 violations there. The flow's placement gives their order, and
 # they are then fixed in that order at even steps over the whole column.
 # Sourced after the flow has written its database, so it writes it again.
+# It uses the procs of io.tcl, which the same session has sourced before.
 
 source [file join [file dirname [info script]] floorplan.tcl]
 
@@ -69,8 +70,7 @@ proc spread_south_pins {names from to exclusions} {
         $count [llength $slots] $from $to]
 }
 
-set south [lmap port [get_ports {cmp_* disp_in_*}] {get_full_name $port}]
-spread_south_pins $south $column_x0 $column_x1 [strap_exclusions bottom {M5 M7} 0.060]
+spread_south_pins [port_names {cmp_* disp_in_*}] $column_x0 $column_x1 [strap_exclusions bottom {M5 M7} 0.060]
 
 orfs_write_db $::env(RESULTS_DIR)/3_2_place_iop.odb
 write_pin_placement $::env(RESULTS_DIR)/3_2_place_iop.tcl
