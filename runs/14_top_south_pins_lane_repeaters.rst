@@ -109,6 +109,18 @@ The tool's lines are given below::
     FAIL  clock-layers   46 of 108 trunk nets leave M6 and M7 beyond pin access, 0 clock nets unrouted   (top)
     PASS  rfd_lane scan shift: 4 of 4 chains pass in 1207 cycles, 56 s
 
+The top's worst setup path at SS in the functional mode (sign-off, timing/func/SS/setup.rpt) is this one::
+
+    Startpoint: cmp_valid (input port clocked by fabric_clk)
+    Endpoint: intake/fabric/input_data[88]$_DFFE_PP_
+              (rising edge-triggered flip-flop clocked by fabric_clk)
+         1    2.1585    0.0187    0.0076    0.8685 v cmp_valid (in)
+                        0.0116    0.0001    1.2887 ^ intake/fabric/input_data[88]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
+                                 -0.0235    1.2964   library setup time
+                                            1.2964   data required time
+                                           -1.2887   data arrival time
+                                            0.0077   slack (MET)
+
 6. Before and after
 ===================
 
