@@ -324,8 +324,16 @@ module rfd_stream_buffer (
         assign tail_record[f]   = tail;
 
         // A word read in the cycle of the tile end belongs to the skipped
-        // words, so its credit is counted once, in the skip.
-        assign credit_words[f] = (skip ? distance(skip_target, fetch_pointer) : 7'(refill_grant[f])) + 7'(drop);
+        // words, so its credit is counted once, in the skip. The decoder's
+        // tile end arrives late, so it only picks between two sums made
+        // from local state.
+        logic [6:0] credit_running;
+        logic [6:0] credit_ending;
+
+        assign credit_running  = 7'(refill_grant[f]) + 7'(arrive_data && discard);
+        assign credit_ending   = (fetch_ahead ? 7'(refill_grant[f]) : distance(skip_target, fetch_pointer))
+                               + 7'(arrive_data && (discard || (head_open && !arrive_end)));
+        assign credit_words[f] = tile_done[f] ? credit_ending : credit_running;
         assign credit_tile[f]  = free_record;
 
         always_ff @(posedge clock) begin
