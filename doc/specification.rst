@@ -150,7 +150,7 @@ The lane's pins are on its east and south edges, with the fit ports at the south
 
 Signals route on M1 to M7. Every clock net from a root to the last stage before the flops routes on M6 and M7, apart from pin access. The core_clk root is at the middle of the west edge, and its trunk runs to the centre and from there to the four lane clock pins and to the top's own sinks. The top's tree is balanced against each lane's insertion delay from the lane's timing view. The clock slew limit is 45 ps and the data slew limit 75 ps at every corner.
 
-The lane's grid has M1 and M2 rails, M5 straps at 2.7 um, M6 straps at 5.4 um and M7 straps at 5.4 um, with its supply pins on M7. Over each SRAM, M5 straps at 1.08 um reach the macro's M4 supply bars. The row on the south edge of each level is left empty, since pdngen gives the rail on the die's edge no vias. The top's grid has the same lower layers in the channels and an M8 and M9 mesh fed from bumps at a 40 um pitch, each bump given to the IR analysis as source points over its pad footprint on M9. The static drop of 2% is split into 1.6% at the top and 0.4% in the lane. The SRAMs count 3 mW (256x64) and 2 mW (128x64) at full rate, and each lane counts at the top with the power of its own run.
+The lane's grid has M1 and M2 rails, M5 straps at 2.7 um, M6 straps at 5.4 um and M7 straps at 5.4 um, with its supply pins on M7. Over each SRAM, M5 straps at 1.08 um reach the macro's M4 supply bars. The row on the south edge of each level is left empty, since pdngen gives the rail on the die's edge no vias. The top's grid has the same lower layers in the channels and an M8 and M9 mesh of 1.6 um straps at an 8 um pitch, fed from bumps at a 40 um pitch, each bump given to the IR analysis as source points over its pad footprint on M9. The static drop of 2% is split into 1.6% at the top and 0.4% in the lane. The SRAMs count 3 mW (256x64) and 2 mW (128x64) at full rate, and each lane counts at the top with the power of its own run.
 
 LVT is the main flavour. SLVT is allowed on at most 25% of cells.
 

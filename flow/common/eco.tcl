@@ -47,19 +47,6 @@ remove_fillers
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------
-# Pins
-# ----------------------------------------------------------------------------
-
-if {[info exists ::env(ECO_PIN_CLEARANCE)] && $::env(ECO_PIN_CLEARANCE)} {
-    source [file join [file dirname [info script]] eco_pins.tcl]
-    set cleared 0
-    foreach net [lsort -unique $moved_nets] {
-        incr cleared [destroy_wire $net]
-    }
-    puts "eco: $cleared nets of moved pins to route again"
-}
-
-# ----------------------------------------------------------------------------
 # Output buffers back at their pins
 # ----------------------------------------------------------------------------
 
@@ -120,56 +107,7 @@ proc add_repeaters {buffer} {
     puts "eco: [$buffer getName] fed through $count repeaters"
 }
 
-# The top's display outputs leave from the pass-through register in the
-# middle of the column, about 100 um from their pins on the north edge. Five
-# hundred buffers moved to that edge would crowd its pins as they did the
-# lane's south edge, so at the top (ECO_PORT_REPEATERS) each buffer stays
-# and drives its pin through repeaters instead.
-proc repeat_to_pin {buffer bterm} {
-    set block  [ord::get_db_block]
-    set master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
-    set step   [expr {25.0 * [$block getDbUnitsPerMicron]}]
-
-    foreach iterm [$buffer getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set output $iterm
-        }
-    }
-    set port [$bterm getNet]
-
-    set from  [$buffer getBBox]
-    set to    [[lindex [$bterm getBPins] 0] getBBox]
-    set x1    [expr {([$from xMin] + [$from xMax]) / 2}]
-    set y1    [expr {([$from yMin] + [$from yMax]) / 2}]
-    set x2    [expr {([$to xMin] + [$to xMax]) / 2}]
-    set y2    [expr {([$to yMin] + [$to yMax]) / 2}]
-    set count [expr {int(ceil((abs($x2 - $x1) + abs($y2 - $y1)) / $step)) - 1}]
-    if {$count < 1} {
-        return 0
-    }
-
-    $output disconnect
-    set previous [odb::dbNet_create $block "eco_repeater_[$buffer getName]_0_net"]
-    $output connect $previous
-    for {set index 1} {$index <= $count} {incr index} {
-        set name     "eco_repeater_[$buffer getName]_$index"
-        set repeater [odb::dbInst_create $block $master $name]
-        set fraction [expr {double($index) / ($count + 1)}]
-        $repeater setLocation [expr {round($x1 + $fraction * ($x2 - $x1))}] \
-            [expr {round($y1 + $fraction * ($y2 - $y1))}]
-        $repeater setPlacementStatus PLACED
-        if {$index == $count} {
-            set next $port
-        } else {
-            set next [odb::dbNet_create $block "${name}_net"]
-        }
-        [$repeater findITerm A] connect $previous
-        [$repeater findITerm Y] connect $next
-        set previous $next
-    }
-    puts "eco: [$buffer getName] drives [$bterm getName] through $count repeaters"
-    return 1
-}
+source [file join [file dirname [info script]] repeaters.tcl]
 
 set port_repeaters [expr {[info exists ::env(ECO_PORT_REPEATERS)] && $::env(ECO_PORT_REPEATERS)}]
 set inside   1.0
@@ -276,121 +214,11 @@ global_route -end_incremental -allow_congestion
 # Clock trunks
 # ----------------------------------------------------------------------------
 
-# The global router keeps a clock net on the clock layers only when no
-# register clock pin hangs on it, and a clock gate's clock pin is one. The
-# lane's trunk nets that drive clock gates got M4 and M5 guides so. The
-# incremental router takes up only nets whose pins moved, so the guides of
-# every trunk net, from a clock port to the input of the last stage before
-# the sinks, are redrawn here. Each run goes to M6 when horizontal and to M7
-# when vertical, a pin's gcell keeps a column of every layer, and each end of
-# a run gets M6 and M7 for the via between them.
-set pending {}
-foreach port {core_clk fabric_clk reg_clk} {
-    set bterm [$block findBTerm $port]
-    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
-        lappend pending [$bterm getNet]
-    }
-}
+source [file join [file dirname [info script]] clock_guides.tcl]
 
-set trunks {}
-while {[llength $pending]} {
-    set net     [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    set stages  {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set master [[$iterm getInst] getMaster]
-        if {[$master isBlock] || ([$master findMTerm CLK] ne "NULL" && ![string match ICG* [$master getName]])} {
-            continue
-        }
-        foreach output [[$iterm getInst] getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                lappend stages [$output getNet]
-            }
-        }
-    }
-    set loaded {}
-    foreach stage $stages {
-        foreach iterm [$stage getITerms] {
-            if {[$iterm isInputSignal]} {
-                lappend loaded $stage
-                break
-            }
-        }
-    }
-    if {[llength $loaded]} {
-        lappend trunks $net
-        lappend pending {*}$loaded
-    }
-}
-
-set tech   [ord::get_db_tech]
-set grid   [[$block getGCellGrid] getGridX]
-set gcell  [expr {[lindex $grid 1] - [lindex $grid 0]}]
-set layers {}
-foreach name {M1 M2 M3 M4 M5 M6 M7} {
-    lappend layers [$tech findLayer $name]
-}
-
-set lowered 0
-foreach net $trunks {
-    set boxes  [dict create]
-    set pins   {}
-    set joints {}
-    foreach guide [$net getGuides] {
-        set box   [$guide getBox]
-        set x1    [$box xMin]
-        set y1    [$box yMin]
-        set x2    [$box xMax]
-        set y2    [$box yMax]
-        if {$x2 - $x1 == $gcell && $y2 - $y1 == $gcell} {
-            if {[$guide isConnectedToTerm]} {
-                lappend pins [list $x1 $y1]
-            } else {
-                lappend joints [list $x1 $y1]
-            }
-            continue
-        }
-        if {[[$guide getLayer] getRoutingLevel] < 6} {
-            incr lowered
-        }
-        set level [expr {$x2 - $x1 > $y2 - $y1 ? 6 : 7}]
-        dict set boxes [list $level $x1 $y1 $x2 $y2] 1
-        lappend joints [list $x1 $y1] [list [expr {$x2 - $gcell}] [expr {$y2 - $gcell}]]
-    }
-    foreach joint [lsort -unique $joints] {
-        lassign $joint x y
-        foreach level {6 7} {
-            dict set boxes [list $level $x $y [expr {$x + $gcell}] [expr {$y + $gcell}]] 1
-        }
-    }
-    foreach pin [lsort -unique $pins] {
-        lassign $pin x y
-        foreach level {1 2 3 4 5 6 7} {
-            dict set boxes [list $level $x $y [expr {$x + $gcell}] [expr {$y + $gcell}]] 1
-        }
-    }
-
-    foreach guide [$net getGuides] {
-        odb::dbGuide_destroy $guide
-    }
-    dict for {key unused} $boxes {
-        lassign $key level x1 y1 x2 y2
-        set above $level
-        if {$x2 - $x1 == $gcell && $y2 - $y1 == $gcell} {
-            set above [expr {min($level + 1, 7)}]
-        }
-        set layer [lindex $layers [expr {$level - 1}]]
-        set guide [odb::dbGuide_create $net $layer [lindex $layers [expr {$above - 1}]] [odb::Rect -args $x1 $y1 $x2 $y2] 0]
-        if {$level == 1} {
-            $guide setIsConnectedToTerm 1
-        }
-    }
+foreach net [redraw_clock_guides] {
     destroy_wire $net
 }
-puts "eco: [llength $trunks] clock trunk nets redrawn, $lowered runs moved up to M6 and M7"
 
 # Routed again in a new session, the untouched clock wires of the lane broke
 # their own double-spacing rule against the rails 223 times on M1 and M2,
@@ -407,8 +235,33 @@ foreach net [$block getNets] {
 # Detailed route
 # ----------------------------------------------------------------------------
 
-# A pin left without access point stops the router. Its net loses its wires
-# and the route starts again, at most three times.
+# A pin left without access point (DRT-1231) or a net left open at the end
+# (DRT-0206, which stopped two routes of the top on reg_ack) stops the
+# router. The net loses its wires and the route starts again, at most three
+# times.
+proc failed_net {text} {
+    set block [ord::get_db_block]
+    set net   NULL
+    set last  -1
+    foreach {range pin} [regexp -all -inline -indices {Pin (\S+) does not have access point} $text] {
+        set last [lindex $range 0]
+        set name [string range $text {*}$pin]
+        # The log keeps the escapes of the database's names
+        set slash [string last / $name]
+        set inst  [$block findInst [string range $name 0 $slash-1]]
+        set net   NULL
+        if {$inst ne "NULL" && [$inst findITerm [string range $name $slash+1 end]] ne "NULL"} {
+            set net [[$inst findITerm [string range $name $slash+1 end]] getNet]
+        }
+    }
+    foreach {range name} [regexp -all -inline -indices {checkConnectivity break, net (\S+)} $text] {
+        if {[lindex $range 0] > $last} {
+            set net [$block findNet [string range $text {*}$name]]
+        }
+    }
+    return $net
+}
+
 for {set attempt 1} {1} {incr attempt} {
     set failed [catch {
         detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1
@@ -417,25 +270,14 @@ for {set attempt 1} {1} {incr attempt} {
         break
     }
     set log [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
-    set text "$message\n[read $log]"
+    set text "[read $log]\n$message"
     close $log
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-    if {$attempt == 3 || $pins eq ""} {
+    set net [failed_net $text]
+    if {$attempt == 3 || $net eq "NULL"} {
         error $message
     }
-    # The log keeps the escapes of the database's names
-    set pin [lindex $pins end]
-    set slash [string last / $pin]
-    set inst  [$block findInst [string range $pin 0 $slash-1]]
-    set iterm NULL
-    if {$inst ne "NULL"} {
-        set iterm [$inst findITerm [string range $pin $slash+1 end]]
-    }
-    if {$iterm eq "NULL"} {
-        error "eco: no pin $pin after $message"
-    }
-    puts "eco: attempt $attempt stopped at $pin, its net is routed again"
-    destroy_wire [$iterm getNet]
+    puts "eco: attempt $attempt stopped on net [$net getName], which is routed again"
+    destroy_wire $net
 }
 
 filler_placement $::env(FILL_CELLS)

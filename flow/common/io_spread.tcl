@@ -1,22 +1,28 @@
 # ============================================================================
 # io_spread.tcl
-# Even steps for the top's south pins
+# Even steps for the top's north and south pins
 # ============================================================================
 
 # The pin placer packs the south pins against the logic that reads them,
 # 505 of 692 into the 25 um beside the header SRAM, and detailed routing
-# left 890 violations there. The flow's placement gives their order, and
-# they are then fixed in that order at even steps over the whole column.
+# left 890 violations there. It packed the 544 north pins into the 17 um at
+# the column's west end and the 9 um at its east end, where the routed top
+# kept eight violations on wires within a track of a lane's outline. The
+# flow's placement gives their order, and they are then fixed in that order
+# at even steps over the column, clear of the lanes by the clearance.
 # Sourced after the flow has written its database, so it writes it again.
 # It uses the procs of io.tcl, which the same session has sourced before.
 
 source [file join [file dirname [info script]] floorplan.tcl]
 
+set clearance 0.5
+
 # Pins keep the order of their first placement and take every track of M5
 # and M7 in turn that lies outside the straps' spans, at an even step.
-proc spread_south_pins {names from to exclusions} {
+proc spread_pins {edge names from to exclusions} {
     set block [ord::get_db_block]
     set unit  [$block getDbUnitsPerMicron]
+    set die   [$block getDieArea]
 
     set excluded {}
     foreach {flag item} $exclusions {
@@ -30,8 +36,7 @@ proc spread_south_pins {names from to exclusions} {
         set grid  [$block findTrackGrid $layer]
         set half  [expr {[$layer getWidth] / 2}]
         foreach x [$grid getGridX] {
-            if {$x - $half < round($from * $unit) + [$layer getPitch] ||
-                $x + $half > round($to * $unit) - [$layer getPitch]} {
+            if {$x - $half < round($from * $unit) || $x + $half > round($to * $unit)} {
                 continue
             }
             set clear 1
@@ -58,19 +63,28 @@ proc spread_south_pins {names from to exclusions} {
 
     set count [llength $pins]
     if {[llength $slots] < 2 * $count} {
-        error "[llength $slots] track slots for $count south pins"
+        error "[llength $slots] track slots for $count $edge pins"
+    }
+    if {$edge eq "top"} {
+        set y [microns [$die yMax]]
+    } else {
+        set y [microns [$die yMin]]
     }
     for {set index 0} {$index < $count} {incr index} {
         set name [lindex $pins $index 0]
         lassign [lindex $slots [expr {int(($index + 0.5) * [llength $slots] / $count)}]] x layer
-        place_pin -pin_name $name -layer $layer -location [list [microns $x] 0] \
+        place_pin -pin_name $name -layer $layer -location [list [microns $x] $y] \
             -force_to_die_boundary
     }
-    puts [format "io: %d south pins spread over %d track slots from %.3f to %.3f um" \
-        $count [llength $slots] $from $to]
+    puts [format "io: %d %s pins spread over %d track slots from %.3f to %.3f um" \
+        $count $edge [llength $slots] $from $to]
 }
 
-spread_south_pins [port_names {cmp_* disp_in_*}] $column_x0 $column_x1 [strap_exclusions bottom {M5 M7} 0.060]
+set from [expr {$column_x0 + $clearance}]
+set to   [expr {$column_x1 - $clearance}]
+
+spread_pins bottom [port_names {cmp_* disp_in_*}] $from $to [strap_exclusions bottom {M5 M7} 0.060]
+spread_pins top    [port_names {disp_out_*}]       $from $to [strap_exclusions top {M5 M7} 0.060]
 
 orfs_write_db $::env(RESULTS_DIR)/3_2_place_iop.odb
 write_pin_placement $::env(RESULTS_DIR)/3_2_place_iop.tcl

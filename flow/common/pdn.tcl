@@ -38,9 +38,14 @@ add_pdn_connect -grid core -layers {M5 M6}
 # pdngen's default cuts between M6 and M7 break the V6 spacing rule
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 
+# The top's drop limit is 1.6%. At a 20 um pitch each bump's 16 um pad fed
+# one M9 strap of its net, which carried 4 to 7 mA some 10 um to the next M8
+# strap, and the routed top dropped 2.75%. At 8 um each pad covers two or
+# three straps of its net on both layers, and a trial on the routed top
+# dropped 1.40%. M8 and M9 are no wider than 2 um.
 if {$::env(DESIGN_NAME) eq "rfd_top"} {
-    add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 0.400 -pitch 20.00 -offset 4.000
-    add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 0.400 -pitch 20.00 -offset 4.000
+    add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 0.400 -pitch 8.00 -offset 4.000
+    add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 0.400 -pitch 8.00 -offset 4.000
 
     add_pdn_connect -grid core -layers {M7 M8}
 

@@ -71,9 +71,13 @@ export IO_PLACER_H     = M4 M6
 export IO_PLACER_V     = M5 M7
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 
-# The flow's pin placement packed those pins beside the header SRAM, which
-# the detailed router could not clear. They are spread in their order.
+# The flow's pin placement packed the south pins beside the header SRAM,
+# which the detailed router could not clear, and the north pins at the
+# column's ends. Both rows are spread in their order, clear of the lanes.
 export POST_IO_PLACEMENT_TCL = $(FLOW_COMMON)/io_spread.tcl
+
+# Far output pins are driven through repeaters before repair
+export PRE_RESIZE_TCL = $(FLOW_COMMON)/port_repeaters.tcl
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -87,13 +91,13 @@ export PRE_CTS_TCL = $(FLOW_COMMON)/sram_clock.tcl
 # Global route
 # ----------------------------------------------------------------------------
 
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/rfd_top/global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT)/flow/rfd_top/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/rfd_top/post_global_route.tcl
 
 # ----------------------------------------------------------------------------
 # ECO
 # ----------------------------------------------------------------------------
 
-# The display outputs are driven through repeaters from where their buffers
-# stand, and the north pins are spread over the column clear of the lanes
+# Output buffers that repair left far from their pins keep their places and
+# drive the pins through repeaters
 export ECO_PORT_REPEATERS = 1
-export ECO_PIN_CLEARANCE  = 1
