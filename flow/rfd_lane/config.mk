@@ -33,3 +33,17 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \
 # the pins of the mirrored copies at the top fall on the top's tracks too.
 export DIE_AREA  = 0 0 113.400 89.640
 export CORE_AREA = 0 0 113.400 89.640
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# Setup repair on the legalized placement, which then gives the placed figure
+export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/place_repair.tcl
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# Clock trunk guides go up to M6 and M7 before the first detailed route
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/post_global_route.tcl
