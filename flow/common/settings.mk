@@ -101,3 +101,6 @@ export SETUP_SLACK_MARGIN     = 10
 # and M5 (scripts/check_clock_layers.tcl).
 export MIN_CLK_ROUTING_LAYER = M6
 export MAX_ROUTING_LAYER     = M7
+
+# Clock trunk guides go up to M6 and M7 before the first detailed route
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/post_global_route.tcl

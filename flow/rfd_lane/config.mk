@@ -40,10 +40,3 @@ export CORE_AREA = 0 0 113.400 89.640
 
 # Setup repair on the legalized placement, which then gives the placed figure
 export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/place_repair.tcl
-
-# ----------------------------------------------------------------------------
-# Global route
-# ----------------------------------------------------------------------------
-
-# Clock trunk guides go up to M6 and M7 before the first detailed route
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/post_global_route.tcl

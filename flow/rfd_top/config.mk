@@ -91,8 +91,7 @@ export PRE_CTS_TCL = $(FLOW_COMMON)/sram_clock.tcl
 # Global route
 # ----------------------------------------------------------------------------
 
-export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT)/flow/rfd_top/global_route.tcl
-export POST_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/rfd_top/post_global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/rfd_top/global_route.tcl
 
 # ----------------------------------------------------------------------------
 # ECO
