@@ -44,6 +44,18 @@ set_clock_uncertainty -hold  10 [all_clocks]
 if {$mode eq "func" && !$flow} {
     # Scan enable is held low in functional operation
     set_case_analysis 0 [get_ports scan_en]
+
+    # The netlist of synthesis has no lockup latches yet
+    set lockups [get_pins -quiet scan_lockup_*/Q]
+    if {[llength $lockups]} {
+        # With scan_en low no scan flop loads its scan input, and the lockup
+        # latches feed only scan inputs (scripts/check_scan_paths.tcl proves
+        # both on each routed level). The half-cycle paths of the core clock's
+        # latches into the lanes' scan inputs therefore matter in shift
+        # alone, where they are timed. Latches of the other clocks keep the
+        # bound of their crossing.
+        set_false_path -setup -from [get_clocks core_clk] -through $lockups -through [get_pins lane_slot*/scan_in*]
+    }
 } elseif {$mode eq "shift"} {
     # Scan enable is held high while the chains shift
     set_case_analysis 1 [get_ports scan_en]

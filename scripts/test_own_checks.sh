@@ -151,6 +151,57 @@ for case_file in "$cases"/*.tcl; do
 done
 
 # ----------------------------------------------------------------------------
+# Scan paths of routed levels
+# ----------------------------------------------------------------------------
+
+for level in $levels; do
+    log=$work/good_scan_paths_$level.log
+    if [ -z "$(routed $level)" ]; then
+        miss "good scan paths $level: no routed database"
+    elif ROUTED_DATABASE=$(routed $level) openroad -no_init -exit scripts/check_scan_paths.tcl > "$log" 2>&1; then
+        echo "OK    good scan paths $level: $(grep -E '^PASS +scan-paths ' "$log")"
+    else
+        miss "good scan paths $level: check fails ($log)"
+    fi
+done
+
+# Each case names the level and the verdict in its '# scan-paths:' line,
+# and the flop that it changes must be among the listed pins
+for case_file in "$cases"/*.tcl; do
+    name=$(basename "$case_file" .tcl)
+    read -r level verdict < <(sed -n 's/^# scan-paths: *//p' "$case_file")
+    [ -n "${level:-}" ] || continue
+    database=$work/$name.odb
+
+    if [[ " $levels " != *" $level "* ]]; then
+        echo "----  $name: not run, $level is not in LEVELS"
+        continue
+    fi
+    if [ -z "$(routed $level)" ]; then
+        miss "$name: no routed $level database"
+        continue
+    fi
+    if ! IN=$(routed $level) OUT=$database openroad -no_init -exit "$case_file" > "$work/$name.build.log" 2>&1 ||
+       [ ! -r "$database" ]; then
+        miss "$name: case not built ($work/$name.build.log)"
+        continue
+    fi
+
+    ROUTED_DATABASE=$database openroad -no_init -exit scripts/check_scan_paths.tcl > "$work/$name.log" 2>&1
+    status=$?
+    line=$(grep -E "^(PASS|FAIL) +scan-paths " "$work/$name.log")
+    changed=$(sed -n 's/: SE moved to .*//p' "$work/$name.build.log")
+    if [ "$verdict" = FAIL ] && [ $status -ne 0 ] && [[ $line == FAIL* ]] &&
+       { [ -z "$changed" ] || grep -qF "  $changed/SE from" "$work/$name.log"; }; then
+        echo "OK    $name: $line"
+    elif [ "$verdict" = PASS ] && [ $status -eq 0 ] && [[ $line == PASS* ]]; then
+        echo "OK    $name: $line"
+    else
+        miss "$name: expected scan-paths $verdict${changed:+ naming $changed}, got '${line:-no line}', status $status"
+    fi
+done
+
+# ----------------------------------------------------------------------------
 # Reset cases
 # ----------------------------------------------------------------------------
 

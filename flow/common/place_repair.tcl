@@ -4,11 +4,11 @@
 # ============================================================================
 
 # The stock flow repairs setup only after the tree. The lane's placement
-# alone read -58.3 to -86.8 ps at SS with the aging derate, on whichever
-# decoder loop the placer had spread widest, and the stock post-placement
-# repair step mended that with 124 Vt swaps and 12 larger cells. The same
-# repair runs here on the placement that the tree starts from. Hold waits
-# for the tree.
+# alone read -58.3 ps at SS with the aging derate, and -86.8 ps once a
+# change to the stream buffer moved the luma decoder's cells further apart.
+# The stock post-placement repair step mended that with 124 Vt swaps and 12
+# larger cells. The same repair runs here on the placement that the tree
+# starts from. Hold waits for the tree.
 estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)
 repair_timing -setup -repair_tns 100
