@@ -528,6 +528,54 @@ Each run that decided something is listed in the following table. Timing is the 
      - n/a
      - 11
      - 10,645
+   * - rfd_lane, credit select (b67a3b9, build/flow_l13)
+     - detailed placement
+     - -86.8
+     - -4,237
+     - not judged
+     - not run
+     - not run
+     - n/a
+   * - rfd_lane, credit select, 70% and 75% density (b67a3b9, variants, not kept)
+     - detailed placement
+     - -62.0 and -67.6
+     - -4,891 and -1,213
+     - not judged
+     - not run
+     - not run
+     - n/a
+   * - rfd_lane, placement repair (4637480, build/flow_l13 and build/flow_l14)
+     - detailed placement and setup repair
+     - -6.6
+     - -42.8
+     - not judged
+     - not run
+     - not run
+     - 4,694
+   * - rfd_top of run 14, timed again on the lane of record (c40eb8e, build/flow_te)
+     - detailed placement
+     - -36.6 (scan_out[5])
+     - -93.7
+     - 0
+     - not run
+     - not run
+     - 9,777
+   * - rfd_top, pins spread, port repeaters, 8 um mesh (130d890, build/flow_th)
+     - detailed placement
+     - -20.9 (scan_out[6])
+     - -68.5
+     - 0
+     - not run
+     - not run
+     - 10,047
+   * - rfd_top, pins spread, port repeaters, 8 um mesh (130d890, build/flow_th)
+     - global route and repair
+     - -20.4 (lane 2's scan_in[2], flow's view with scan_en free)
+     - not read
+     - +5.0, 148 buffers
+     - 0
+     - n/a
+     - n/a
 
 The sign-off function and CI runs are given in the following table.
 
@@ -599,6 +647,12 @@ signoff/rfd_top (mesh)     c3288d8         stopped by hand, lvs fails on two sho
 signoff/rfd_top            b934b5a         top's whole run, SIGNOFF OPEN, 25 passed, 5 open (runs/15)
 CI at a7e206f              a7e206f         CI PASS in 23 min, clean clone, empty HOME
 pend15_top, pend15_lane    b23463b         lock and design pass with the pending rows of run 15
+so_fn_lane, so_fn_top      b67a3b9         lock, design, bench, mutants and faults pass with the new stream buffer
+CI at 4637480              4637480         CI PASS in 29 min, clean clone, empty HOME
+flat timing (top16, 16s)   first form      6 of 6 runs pass with the scan paths into the lanes excepted (runs/16)
+so_exc16                   first form      constrained fails on the fabric_clk latches' crossings into the lanes
+flat timing (top16b)       final form      3 of 3 functional runs pass, setup +2.3 ps at SS
+so_exc16b, ci/early16b     final form      exceptions, constrained and sdc pass on the routed top and on the netlist
 =========================  ==============  ==================================================
 
 The records are these.
@@ -618,3 +672,4 @@ The records are these.
 - runs/13_lane_eco_clock_trunks_top_route.rst: the lane's ECO attempts, its clock trunks, the top's stalled detailed route and the new bench sections.
 - runs/14_top_south_pins_lane_repeaters.rst: the top's south pins and routing, the lane's repeaters and swap loop, and the whole runs.
 - runs/15_top_eco_mesh_signoff_config.rst: the top's sign-off settings, shift-mode hold, supply mesh and ECO, and its second whole run.
+- runs/16_placed_timing_and_scan_false_path.rst: placed timing of both levels, the rebuilt top's placement and the scan paths into the lanes.

@@ -1,0 +1,88 @@
+=====================================================================
+Run 16: placed timing of both levels and the scan path into the lanes
+=====================================================================
+
+1. Runs
+=======
+
+The lane was built again from synthesis with the stream buffer of commit b67a3b9 (build/flow_l13/rfd_lane, eight threads). Two copies of its floorplan were placed at higher densities (build/flow_l13_d70 and flow_l13_d75, four threads each). The placement of build/flow_l13 was then repeated with the lane flow of commit 4637480, and the whole lane chain was started from synthesis on that commit (build/flow_l14/rfd_lane, eight threads). The top was built from synthesis with the top flow of commit 130d890 on the views of the lane of record (build/flow_th/rfd_top, six threads). The placed top of run 14 (build/flow_te) was timed again on the same views. Flat timing ran on the top's whole run of run 15 with the lane of record (build/signoff). Timing figures are the flow's own at SS with the aging derate, OCV, uncertainty and placement parasitics (``make timing STAGE=3_place``), and are estimates.
+
+2. The lane's placed timing
+===========================
+
+The lane of record read -58.3 ps at placement, on one path from the chroma decoder's ``queue_count`` through its tile end into the stream buffer's credit sum. The tile end chose between the skipped words and the refill grant, and a 7-bit adder then added the dropped word, so the late select sat ahead of the carry chain. Both sums are now made from local state and the tile end picks between them. A Yosys equivalence run (``equiv_make``, ``equiv_simple -seq 2``, ``equiv_induct``) proves the new stream buffer equal to the old one, 1,575 of 1,575 cells, and it found 27 unproven cells when one ``||`` of the new sum was planted as ``&&``. The bench figures stay at 1,131 and 1,163 cycles a tile.
+
+The credit endpoint went from -58.3 to +139.2 ps. The whole placement moved with the changed netlist, though. The luma decoder now spread over 84 um of the lane's width against 62 before, and its loop from ``slot`` through the window to ``k_odd`` took fifteen buffers, six of them wire repeaters. The placed lane read -86.8 ps with 207 failing endpoints, all in the luma decoder. A higher target density did not hold the decoder together (-62.0 ps at 70% and -67.6 ps at 75%), so density is not the cause.
+
+The flow repairs setup only after the tree, and the lane of record's tree repair had met timing there. The stock flow's optional post-placement repair step (``repair_timing_post_place.tcl``) took the same placement to -5.2 ps, mostly by swapping cells to a faster Vt. The lane flow now runs ``repair_timing -setup`` on the legalized placement in its detailed placement hook (flow/common/place_repair.tcl), with the flow's don't-use list, and the tree starts from that placement. Hold waits for the tree, since the stock step had used the barred HB cells for 63 hold buffers. The repair resized 104 cells (93 Vt swaps, 11 larger), removed 8 buffers and added 6. The placed lane then reads -6.6 ps. The rebuild from synthesis in build/flow_l14 placed the lane identically, -6.6 ps again.
+
+3. The top's placed timing
+==========================
+
+The pending figure of -50.5 ps came from run 11. The placement of run 14 (build/flow_te), timed on the lane of record's views, reads -36.6 ps at ``scan_out[5]``, with 565 pins over the slew limit. Most of those are display outputs, whose buffers stand up to 100 um from their pins.
+
+The top flow of commit 130d890 spreads the north and south pins over the column at placement, 0.5 um clear of the lanes' outlines, and drives every output whose buffer stands over 30 um from its pin through BUFx6f repeaters before the placement's repair (flow/common/port_repeaters.tcl, 679 ports). Its placement in build/flow_th reads -20.9 ps at ``scan_out[6]``, with no pin over the slew limit. The same build has M8 and M9 at an 8 um pitch and redraws the clock trunks' guides on M6 and M7 after global routing (102 nets, 304 runs moved up). Global routing ended with no overflow.
+
+4. The scan path into the lanes
+===============================
+
+Flat timing had failed one of its six runs, setup at SS in the functional mode by 31.5 ps, on the path from the lockup latch ``scan_lockup_12`` into lanes 2 and 3. The latch opens on the falling edge, so the path has half a cycle, and it carries scan data only. In the functional mode ``scan_en`` is held low, and every scan flop then loads its D input. The top's SDC now sets a setup false path in the functional mode from the core clock through the outputs of the lockup latches and the lanes' scan inputs. Hold stays checked, and shift mode times the same paths at the tester clock. A first form, from every lockup latch, also covered the five latches of fabric_clk whose paths into the lanes are crossings, and sign-off's constrained check then failed on those paths for want of a bound (so_exc16). The false path now starts from core_clk alone, and the crossings keep their ``set_max_delay``.
+
+scripts/check_scan_paths.tcl proves the premise on a routed level. It traces every scan flop's enable, and each lane's ``scan_en`` pin at the top, back through buffers and inverters to a port, which must be ``scan_en`` with an even count of inversions. It follows each lockup latch at the top, and each scan input of the lane, forward through buffers, inverters and lockup latches, and every other sink must be a scan input or a scan output. On the routed top of run 14 it passes 10,037 enable pins and 18 latches, and on the lane of record 4,443 enable pins and 4 scan inputs. With one flop's enable moved to a NAND2 output (tests/cases/own_checks/scan_enable_gated.tcl) it fails and names that flop.
+
+With the final form the three flat runs of the functional mode pass, setup +2.3 ps at SS and hold +3.1 ps at FF (top16b), as they did with the first form. The shift-mode runs were made with the first form (top16s), whose shift branch is the same, and pass with hold +3.1 ps at FF. On the routed top of run 14 the exceptions, constrained and sdc checks pass every item (so_exc16b). The exceptions check notes that a false path inside one clock needs the project's proof, which scripts/check_scan_paths.tcl gives. The early run on the top's netlist passes the same three checks (ci/early16b in the CI clone), since the synthesized netlist has no latches and the exception is not set there.
+
+5. Report lines
+===============
+
+The tool's lines are given below::
+
+    worst slack max -58.3   rice_chroma/queue_count[1] -> credit_chroma_words[5]   (lane of record)
+    worst slack max -86.8   rice_luma/slot[0][32] -> rice_luma/k_odd[1]            (flow_l13, before repair)
+    worst credit_chroma_words 139.2
+    final |  8 | 104 | 6 | 0 | 6 | +0.0% | 0.201 | 0.0 | 0.0 | 0 | rice_luma/position[9]
+    worst slack max -6.6    rice_luma/k_even[7]                                    (flow_l13 and flow_l14)
+    worst slack max -36.6   scan_out[5]                                            (flow_te, 565 slew pins)
+    worst slack max -20.9   scan_out[6]                                            (flow_th, 0 slew pins)
+    repeaters: 679 output pins driven through repeaters
+    clock guides: 102 trunk nets redrawn, 304 runs moved up to M6 and M7
+    PASS  scan-paths     rfd_top: 10037 scan enable pins follow scan_en, 18 starts reach only 18 scan inputs and outputs
+    PASS  scan-paths     rfd_lane: 4443 scan enable pins follow scan_en, 4 starts reach only 4 scan inputs and outputs
+    PASS  flat/func/slow       setup 2.3 ps (TNS 0.0), hold 13.7 ps (TNS 0.0), lane hold 13.7 ps
+    crossings/func  fail  fabric_clk to core_clk: no bound on the paths to lane_slot[0].present.lane_unit/scan_in[0] ... (first form)
+    PASS  constrained  19 of 19 items passed                                         (final form)
+
+6. Results
+==========
+
+The placed figures are given in the following table.
+
+=====================================  ===========  ==========  ==========  ===========
+Build                                  WNS, ps      TNS, ps     Failing     Cell area
+=====================================  ===========  ==========  ==========  ===========
+lane of record (flow_l12)              -58.3        -637        64          4,678 um2
+lane, credit select (flow_l13)         -86.8        -4,237      207         n/a
+lane, credit select, 70% density       -62.0        -4,891      163         n/a
+lane, credit select, 75% density       -67.6        -1,213      91          n/a
+lane, placement repair (flow_l13/l14)  -6.6         -42.8       22          4,694 um2
+top of run 14 (flow_te)                -36.6        -93.7       4           9,777 um2
+top, pins, repeaters (flow_th)         -20.9        -68.5       4           10,047 um2
+=====================================  ===========  ==========  ==========  ===========
+
+Flat timing is given in the following table, before and after the exception.
+
+=======  =======  ================  ===============
+Mode     Corner   Before, ps        After, ps
+=======  =======  ================  ===============
+func     slow     -31.5 setup       +2.3 setup
+func     fast     pass              +185.7 setup, +3.1 hold
+func     typical  pass              +129.8 setup
+shift    slow     pass              +29.5 hold
+shift    fast     pass              +3.1 hold
+shift    typical  pass              +15.7 hold
+=======  =======  ================  ===============
+
+7. Not checked
+==============
+
+The flow still times the latch paths in its own functional view, where ``scan_en`` is free, and repairs them. The rebuilt lane and top were not finished when this record was written, and neither is yet of record. The lane of record and the top of record were made from the stream buffer before commit b67a3b9, which the equivalence run shows to be equal.
