@@ -32,7 +32,14 @@ scripts/check_scan_paths.tcl proves the premise on a routed level. It traces eve
 
 With the final form the three flat runs of the functional mode pass, setup +2.3 ps at SS and hold +3.1 ps at FF (top16b), as they did with the first form. The shift-mode runs were made with the first form (top16s), whose shift branch is the same, and pass with hold +3.1 ps at FF. On the routed top of run 14 the exceptions, constrained and sdc checks pass every item (so_exc16b). The exceptions check notes that a false path inside one clock needs the project's proof, which scripts/check_scan_paths.tcl gives. The early run on the top's netlist passes the same three checks (ci/early16b in the CI clone), since the synthesized netlist has no latches and the exception is not set there.
 
-5. Report lines
+5. The rebuilt levels
+=====================
+
+The top of build/flow_th routed in 2 h 17 min on six threads, from 20,640 violations after the first pass to 1 at the end. The one left is an M6 spacing miss between VSS and the west pin ``reg_rdata[20]`` at the die's edge (0.042, 97.537 um). The routed top's 11 violations of run 14 are gone, the north ones among them. Sign-off's checks on it (so_th, ``--only routing,electrical,clocks,ir`` with the lane of record) read as follows. The drop is 1.07% on VDD and 1.40% on VSS against 1.6%, as on the trial, so ir passes and its pending row goes. Slew misses fell from 803 to 49 pins at SS. The worst is 167.7 ps at lane 2's ``scan_in[2]``, on the long net from the lockup latch scan_lockup_12 (113.4 ps at its output), and leaf clock buffers' inputs reach 90 ps at TT. Clock slew is 45.97 ps at TT at ``intake/core/stage_entry[4]/CLK`` against 45, 2 of 10,051 pins, where run 14 read 77.0 ps. The clock-layer report counts 38 of 102 trunk nets leaving M6 and M7, 218.5 um in all, against 46 of 108 and 505 um. The scan path check passes on it. The flow's own final report reads -21.75 ps, in its functional view with ``scan_en`` free, where the latch paths into the lanes are not excepted.
+
+The lane of build/flow_l14 went through the whole chain, its ECO and its views on commit 4637480 in 3 h 21 min. Sign-off's checks with the lane's own settings (lane14) pass slack (setup +4.0 ps at SS, hold +12.4 ps at FF), routing (no violation) and clocks, and fail electrical by 0.66 ps at SS on 5 pins and by 3.1 ps at FF on 9 pins, all in the stream buffer. Its clock-layer report counts 17 of 134 trunk nets leaving M6 and M7, 40.1 um in all, against 25 of 110 and 80.1 um on the lane of record. The lane of record stays build/flow_l12. Its netlist passes sign-off's equiv (6 of 6) and rtl (7 of 7) checks against the RTL of commit b67a3b9 (so_l12_equiv16), so it stands for the new stream buffer.
+
+6. Report lines
 ===============
 
 The tool's lines are given below::
@@ -48,11 +55,18 @@ The tool's lines are given below::
     clock guides: 102 trunk nets redrawn, 304 runs moved up to M6 and M7
     PASS  scan-paths     rfd_top: 10037 scan enable pins follow scan_en, 18 starts reach only 18 scan inputs and outputs
     PASS  scan-paths     rfd_lane: 4443 scan enable pins follow scan_en, 4 starts reach only 4 scan inputs and outputs
+    rules/Metal_Spacing/M6: 1 ... VSS and reg_rdata[20] at 0.042 97.537 um     (flow_th)
+    Percentage drop  : 1.07 %   (VDD)     Percentage drop  : 1.40 %   (VSS)      (flow_th)
+    slew/func/SS: 49 pins over; worst lane_slot[2].present.lane_unit/scan_in[2] 0.1677 ns
+    slew/func/TT: 45.971 ps (at most 45), intake/core/stage_entry[4]$_DFFE_PP_/CLK; 2 of 10051 pins over
+    FAIL  clock-layers   38 of 102 trunk nets leave M6 and M7 beyond pin access     (flow_th)
+    FAIL  clock-layers   17 of 134 trunk nets leave M6 and M7 beyond pin access     (flow_l14)
+    slew/func/SS: 5 pins over; worst stream_buffer/_6830_/B 0.07566 ns              (flow_l14)
     PASS  flat/func/slow       setup 2.3 ps (TNS 0.0), hold 13.7 ps (TNS 0.0), lane hold 13.7 ps
     crossings/func  fail  fabric_clk to core_clk: no bound on the paths to lane_slot[0].present.lane_unit/scan_in[0] ... (first form)
     PASS  constrained  19 of 19 items passed                                         (final form)
 
-6. Results
+7. Results
 ==========
 
 The placed figures are given in the following table.
@@ -69,6 +83,18 @@ top of run 14 (flow_te)                -36.6        -93.7       4           9,77
 top, pins, repeaters (flow_th)         -20.9        -68.5       4           10,047 um2
 =====================================  ===========  ==========  ==========  ===========
 
+The routed top before and after the rebuild is given in the following table.
+
+===========================  ===================  ===================
+Item                         Run 14 (flow_te)     Run 16 (flow_th)
+===========================  ===================  ===================
+Route violations             11                   1
+Drop, VDD and VSS            2.73% and 2.75%      1.07% and 1.40%
+Slew misses at SS            803 pins, 245 ps     49 pins, 167.7 ps
+Clock slew at TT             77.0 ps              45.97 ps
+Trunk nets off M6 and M7     46 of 108, 505 um    38 of 102, 218.5 um
+===========================  ===================  ===================
+
 Flat timing is given in the following table, before and after the exception.
 
 =======  =======  ================  ===============
@@ -82,7 +108,7 @@ shift    fast     pass              +3.1 hold
 shift    typical  pass              +15.7 hold
 =======  =======  ================  ===============
 
-7. Not checked
+8. Not checked
 ==============
 
-The flow still times the latch paths in its own functional view, where ``scan_en`` is free, and repairs them. The rebuilt lane and top were not finished when this record was written, and neither is yet of record. The lane of record and the top of record were made from the stream buffer before commit b67a3b9, which the equivalence run shows to be equal.
+The flow still times the latch paths in its own functional view, where ``scan_en`` is free, and repairs them. Neither rebuilt level is of record. The rebuilt top was checked for routing, electrical, clocks and ir only, against the lane of record's views, and not for slack, drc or lvs. No whole run was made on either. The rebuilt lane fails electrical narrowly, and the top's remaining slew misses and its spacing miss have no fix yet. The lane of record and the top of record were made from the stream buffer before commit b67a3b9, which the equivalence run shows to be equal.

@@ -576,6 +576,22 @@ Each run that decided something is listed in the following table. Timing is the 
      - 0
      - n/a
      - n/a
+   * - rfd_top, pins spread, port repeaters, 8 um mesh (130d890, build/flow_th)
+     - detailed route and sign-off routing, electrical, clocks, ir
+     - -21.75 (flow's final report, scan_en free)
+     - -21.75
+     - not read
+     - n/a
+     - 1
+     - n/a
+   * - rfd_lane, placement repair and trunk guides (4637480, build/flow_l14)
+     - ECO and sign-off routing, electrical, slack, clocks
+     - +4.0 at sign-off
+     - 0
+     - +12.4 at sign-off
+     - n/a
+     - 0
+     - n/a
 
 The sign-off function and CI runs are given in the following table.
 
@@ -653,6 +669,10 @@ flat timing (top16, 16s)   first form      6 of 6 runs pass with the scan paths 
 so_exc16                   first form      constrained fails on the fabric_clk latches' crossings into the lanes
 flat timing (top16b)       final form      3 of 3 functional runs pass, setup +2.3 ps at SS
 so_exc16b, ci/early16b     final form      exceptions, constrained and sdc pass on the routed top and on the netlist
+so_l12_equiv16             b67a3b9         lane of record passes equiv and rtl against the new stream buffer
+lane14                     4637480         rebuilt lane passes slack, routing, clocks, fails electrical on 5 pins by 0.66 ps
+so_th                      8255dc5         rebuilt top passes ir; routing, electrical, clocks open; ir's stale row fails
+CI at d5305df              d5305df         CI PASS in 25 min, clean clone, empty HOME
 =========================  ==============  ==================================================
 
 The records are these.
