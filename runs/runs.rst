@@ -671,7 +671,7 @@ flat timing (top16b)       final form      3 of 3 functional runs pass, setup +2
 so_exc16b, ci/early16b     final form      exceptions, constrained and sdc pass on the routed top and on the netlist
 so_l12_equiv16             b67a3b9         lane of record passes equiv and rtl against the new stream buffer
 lane14                     4637480         rebuilt lane passes slack, routing, clocks, fails electrical on 5 pins by 0.66 ps
-so_th                      8255dc5         rebuilt top passes ir; routing, electrical, clocks open; ir's stale row fails
+so_th                      d5305df         rebuilt top passes ir; routing, electrical, clocks open; ir's stale row fails
 CI at d5305df              d5305df         CI PASS in 25 min, clean clone, empty HOME
 =========================  ==============  ==================================================
 
