@@ -39,6 +39,8 @@ The top of build/flow_th routed in 2 h 17 min on six threads, from 20,640 violat
 
 The lane of build/flow_l14 went through the whole chain, its ECO and its views on commit 4637480 in 3 h 21 min. Sign-off's checks with the lane's own settings (lane14) pass slack (setup +4.0 ps at SS, hold +12.4 ps at FF), routing (no violation) and clocks, and fail electrical by 0.66 ps at SS on 5 pins and by 3.1 ps at FF on 9 pins, all in the stream buffer. Its clock-layer report counts 17 of 134 trunk nets leaving M6 and M7, 40.1 um in all, against 25 of 110 and 80.1 um on the lane of record. The lane of record stays build/flow_l12. Its netlist passes sign-off's equiv (6 of 6) and rtl (7 of 7) checks against the RTL of commit b67a3b9 (so_l12_equiv16), so it stands for the new stream buffer.
 
+Whole runs followed, without ``--record``. The lane of record's whole run at commit 62dd6e9 (so_l12_whole) ends SIGNOFF PASS with 29 checks passed, on the RTL with the new stream buffer. The rebuilt top's whole run at the same commit (so_th_whole, with the lane of record) ends SIGNOFF FAIL with 25 checks passed, among them slack (setup +13.3 ps at SS, hold +5.2 ps), lvs, drc, ir, equiv, rtl and gatesim. Size, routing, clocks and electrical stay open under their rows. Levels fails because build/signoff/rfd_lane still holds the lane's run from before the stream buffer changed, and record fails because four figures differ from those recorded for the top of run 14 (cell area 10,909 against 10,645 um2, 17 exceptions against 16). Both are met by recording the two whole runs in order, lane first.
+
 6. Report lines
 ===============
 
@@ -62,6 +64,9 @@ The tool's lines are given below::
     FAIL  clock-layers   38 of 102 trunk nets leave M6 and M7 beyond pin access     (flow_th)
     FAIL  clock-layers   17 of 134 trunk nets leave M6 and M7 beyond pin access     (flow_l14)
     slew/func/SS: 5 pins over; worst stream_buffer/_6830_/B 0.07566 ns              (flow_l14)
+    SIGNOFF PASS rfd_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, goals
+    SIGNOFF FAIL rfd_top (not signed off): 25 passed; failed: levels, record; open: size, routing, clocks, electrical
+    fail rfd_lane: build/signoff/rfd_lane/report.json says PASS, but changed since: rtl/rfd_stream_buffer.sv
     PASS  flat/func/slow       setup 2.3 ps (TNS 0.0), hold 13.7 ps (TNS 0.0), lane hold 13.7 ps
     crossings/func  fail  fabric_clk to core_clk: no bound on the paths to lane_slot[0].present.lane_unit/scan_in[0] ... (first form)
     PASS  constrained  19 of 19 items passed                                         (final form)
@@ -111,4 +116,4 @@ shift    typical  pass              +15.7 hold
 8. Not checked
 ==============
 
-The flow still times the latch paths in its own functional view, where ``scan_en`` is free, and repairs them. Neither rebuilt level is of record. The rebuilt top was checked for routing, electrical, clocks and ir only, against the lane of record's views, and not for slack, drc or lvs. No whole run was made on either. The rebuilt lane fails electrical narrowly, and the top's remaining slew misses and its spacing miss have no fix yet. The lane of record and the top of record were made from the stream buffer before commit b67a3b9, which the equivalence run shows to be equal.
+The flow still times the latch paths in its own functional view, where ``scan_en`` is free, and repairs them. Neither rebuilt level is of record. Neither whole run was recorded. The rebuilt lane fails electrical narrowly, and the top's remaining slew misses and its spacing miss have no fix yet. The lane of record and the top of record were made from the stream buffer before commit b67a3b9, which the equivalence run shows to be equal.

@@ -673,6 +673,8 @@ so_l12_equiv16             b67a3b9         lane of record passes equiv and rtl a
 lane14                     4637480         rebuilt lane passes slack, routing, clocks, fails electrical on 5 pins by 0.66 ps
 so_th                      d5305df         rebuilt top passes ir; routing, electrical, clocks open; ir's stale row fails
 CI at d5305df              d5305df         CI PASS in 25 min, clean clone, empty HOME
+so_l12_whole               62dd6e9         lane of record's whole run, SIGNOFF PASS, 29 passed, not recorded
+so_th_whole                62dd6e9         rebuilt top's whole run, SIGNOFF FAIL, 25 passed, levels and record fail, 4 open
 =========================  ==============  ==================================================
 
 The records are these.
