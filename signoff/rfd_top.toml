@@ -161,10 +161,10 @@ reason = "Gray-coded count of completed tiles into fabric_clk, stepping at most 
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["intake.core.freed_beats_code", "intake.core.freed_beats", "intake.core.freed_records_code", "intake.core.freed_records"]
+from   = ["intake.core.freed_beats*", "intake.core.freed_records*"]
 to     = ["intake.fabric.space_count[*].freed_beats_sync.stage_first", "intake.fabric.space_count[*].freed_records_sync.stage_first"]
 stages = 3
-reason = "Gray-coded counts of the beats and records that the core side has freed in each lane FIFO, into fabric_clk for cmp_space. Each steps at most once a cycle. Where a count's top bit crosses from freed_beats or freed_records, synthesis shares that flop between the binary and the Gray count."
+reason = "Gray-coded counts of the beats and records that the core side has freed in each lane FIFO, into fabric_clk for cmp_space. Each steps at most once a cycle. Synthesis may share a count's top bit between the binary and the Gray count, so the crossing can start from either register."
 
 # Lane enables
 [[crossing]]
