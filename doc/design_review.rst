@@ -62,12 +62,12 @@ The plan was reviewed by working concrete cases through it: ordinary operation, 
      - A top IR share of 1.5% with one source point per bump gave about 2.05% in all.
      - serious
      - Each bump is a set of source points over its pad footprint, and the split is 1.6% at the top and 0.4% in the lane.
-     - sign-off's ir check at both levels, which read 0.32% on the lane's whole run and 1.40% on the routed top of run 16
+     - sign-off's ir check at both levels, which read 0.32% on the lane and 1.44% on the top in the make signoff run of run 19
    * - R10
      - The central column's track count was overstated against about 1,030 wires north of the engine.
      - serious
      - The column is 48 um wide, M3 counts, and the lanes' fit ports sit at the corners nearest the engine.
-     - the top's global-route congestion report, with no overflow on any layer and 24.3% of the resources used on the top of run 16
+     - the top's global-route congestion report, with no overflow on any layer and 24.9% of the resources used on the top of run 19
    * - R11
      - The fit-loop assertion fired when ``pix_ready`` was held low across a block boundary.
      - minor
@@ -132,4 +132,4 @@ A second reading of the plan against the requirements found the cases in the fol
      - The top's IR run could leave out the lanes' current, which is most of the chip's.
      - serious
      - Each lane counts at the top with the power of its own run, which is the sign-off command's default for a hardened block.
-     - sign-off's ir check at the top, which counts each lane's power and read 1.40% on the routed top of run 16
+     - sign-off's ir check at the top, which counts each lane's power and read 1.44% on the top in the make signoff run of run 19

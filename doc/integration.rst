@@ -9,7 +9,7 @@ Hamilton-RFD Integration Notes
 
 ``rfd_top`` is the reference-frame decompressor of the video decoder core. It is delivered as one hardened block with four copies of the hardened lane ``rfd_lane`` inside it, built in ASAP7 for 1.06 GHz at SS, 0.63 V and 100 C with 5% OCV and a 7% aging derate. The lane is not a separate deliverable, but its netlist and parasitics are handed off so that the block can be timed flat.
 
-The block is not signed off. The whole sign-off run of the top of run 16 ends SIGNOFF FAIL with 25 checks passed and size, routing, clocks and electrical open (so_th_whole at 62dd6e9). Size passes under the corrected limit (so_size). The figures below come from the runs that each one names. Figures marked "development" were measured for these notes on the development databases, the routed top of build/flow_th (commit 130d890) with the lane of build/flow_l12, in the hand-off run build/hB/handoff. They will be replaced from the release run.
+Release 1.0 is not signed off. It is the build of ``make signoff`` on commit 29e0e20, with the release runs that followed it, named by commit bedb976 (run 19). The lane passes every check. The top passes every check but setup at two scan outputs, ``scan_out[14]`` and ``scan_out[6]``, which miss by 60.5 and 54.8 ps at SS in the functional mode (section 12). The figures below come from the runs that each one names. Figures marked "development" were measured for these notes on the development databases, the routed top of build/flow_th (commit 130d890) with the lane of build/flow_l12, in the hand-off run build/hB/handoff, and were not measured again on the release build.
 
 2. Hand-off files
 =================
@@ -171,25 +171,25 @@ The three clocks are mutually asynchronous. Their ports are on the west edge at 
    * - core_clk
      - 0.943 ns
      - 10 ns
-     - 572.7 / 418.3 / 342.0 ps
+     - 560.7 / 409.6 / 335.0 ps
      - 233.8 to 659.8 ps
      - 142.6 to 399.7 ps
    * - fabric_clk
      - 1.000 ns
      - 10 ns
-     - 393.6 / 287.0 / 233.9 ps
+     - 543.0 / 396.1 / 323.6 ps
      - 330.8 to 433.7 ps
      - 203.1 to 256.7 ps
    * - reg_clk
      - 5.000 ns
      - 10 ns
-     - 92.4 / 67.5 / 55.1 ps
+     - 100.7 / 74.6 / 61.5 ps
      - 69.0 to 87.9 ps
      - 43.9 to 53.5 ps
 
-The mean arrivals are sign-off's (so_th_whole at 62dd6e9), and the ranges are the rising-edge figures of the development views. The greatest core_clk latency is at the header SRAM's clock pin. The lanes' own insertion delay, 239.1 to 303.1 ps at SS unaged in the lane's view, lies behind their clock pins.
+The mean arrivals are sign-off's (make signoff, run 19), and the ranges are the rising-edge figures of the development views. The greatest core_clk latency is at the header SRAM's clock pin. The lanes' own insertion delay, 239.1 to 303.1 ps at SS unaged in the lane's view, lies behind their clock pins.
 
-At sign-off the registers on port paths lie within 23.0 ps of the mean for core_clk, 12.3 ps for fabric_clk and 1.1 ps for reg_clk at SS, against limits of 47.2, 50 and 250 ps. The skew among all of the top's own registers is 74.4 ps. The worst clock transition is 45.97 ps at TT, on 2 of 10,051 clock pins, against the limit of 45 ps, which is open (so_th_whole at 62dd6e9).
+At sign-off the registers on port paths lie within 10.2 ps of the mean for core_clk, 10.3 ps for fabric_clk and 1.4 ps for reg_clk at SS, against limits of 47.2, 50 and 250 ps. The skew among all of the top's own registers is 74.6 ps. The worst clock transition is 27.6 ps, against the limit of 45 ps (make signoff, run 19).
 
 The timing views take an ideal transition at the clock ports, where the chip's tree will give a real one. A transition there delays the block's first clock stage, and every arc with it. At the top, the lanes' clock pins see 23 to 32 ps at SS, and a lane's scan output comes 6.9 ps later with 30 ps at its clock pin than with none (development).
 
@@ -328,37 +328,37 @@ A fabric that sends payload only where ``cmp_space`` allows never stalls on a fu
 8. Pass-through register stage
 ==============================
 
-The display engine's 512-bit read data and 32 bits of sideband enter at the south edge and leave at the north edge through exactly one register stage on fabric_clk. ``disp_out_data`` and ``disp_out_side`` after edge t equal ``disp_in_data`` and ``disp_in_side`` sampled at edge t. The 544 flops stand in the north half of the central column, have no reset and lie on the scan chains. Their inputs have 550 ps and their outputs 500 ps outside the block, against the mean fabric_clk arrival, and their clock pins lie within 12.3 ps of that mean at SS (so_th_whole at 62dd6e9).
+The display engine's 512-bit read data and 32 bits of sideband enter at the south edge and leave at the north edge through exactly one register stage on fabric_clk. ``disp_out_data`` and ``disp_out_side`` after edge t equal ``disp_in_data`` and ``disp_in_side`` sampled at edge t. The 544 flops stand in the north half of the central column, have no reset and lie on the scan chains. Their inputs have 550 ps and their outputs 500 ps outside the block, against the mean fabric_clk arrival, and the port registers of fabric_clk lie within 10.3 ps of that mean at SS (make signoff, run 19).
 
 9. Scan
 =======
 
-The block has 16 scan chains. Chain i runs from ``scan_in[i]`` through the top's segment i and, where lane i/4 exists, through that lane's chain i mod 4 to ``scan_out[i]``. Each chain holds 1,737 or 1,738 flops, 27,805 in all, of which the lane contributes 1,110 or 1,111 (runs of the routed levels of run 14). Every flop is an SDFH, whose only output is inverted, so a chain inverts once at each flop. A lockup latch stands at every change of clock tree along a chain, including each entry into a lane, 18 latches in all. The pass-through flops are on the chains, and no chain ends on a synchronizer's first stage.
+The block has 16 scan chains. Chain i runs from ``scan_in[i]`` through the top's segment i and, where lane i/4 exists, through that lane's chain i mod 4 to ``scan_out[i]``. Each chain holds 1,754 or 1,755 flops, 28,077 in all, of which the lane contributes 1,127 or 1,128 (run 19). Every flop is an SDFH, whose only output is inverted, so a chain inverts once at each flop. A lockup latch stands at every change of clock tree along a chain, including each entry into a lane, 18 latches in all. The pass-through flops are on the chains, and no chain ends on a synchronizer's first stage.
 
 The shift procedure is as follows.
 
 1. Hold ``core_rst_n``, ``fabric_rst_n`` and ``reg_rst_n`` high.
 2. Drive ``scan_en`` high.
-3. Run core_clk, fabric_clk and reg_clk from one tester clock at 100 MHz, and shift 1,738 cycles to load or unload every chain.
+3. Run core_clk, fabric_clk and reg_clk from one tester clock at 100 MHz, and shift 1,755 cycles to load or unload every chain.
 4. Drive ``scan_en`` low for capture.
 
-In the functional mode ``scan_en`` must be low, and ``scan_out`` is then undefined. The shift mode is timed at 10 ns with the three clocks as one group, and its hold passes at +5.2 ps at FF (so_th_whole at 62dd6e9). The project's shift simulation passes every chain of the routed top of run 14 with the lanes' routed netlists in 1,834 cycles.
+In the functional mode ``scan_en`` must be low, and ``scan_out`` is then undefined. The shift mode is timed at 10 ns with the three clocks as one group, and its hold passes at +7.7 ps at FF (make signoff, run 19). The project's shift simulation passes every chain of the routed top of run 19 with the lanes' routed netlists in 1,851 cycles.
 
 10. Power and supply
 ====================
 
-The block draws 151.6 mW at TT on the sustained workload, of which 112.5 mW is in the macros. Each lane counts with the 26.87 mW of its own run (so_th_whole and so_l12_whole at 62dd6e9). Both figures rest on the typical-only SRAM views and are estimates.
+The block draws 158.8 mW at TT on the sustained workload, of which 113.8 mW is in the macros. Each lane counts with the 27.21 mW of its own run (make signoff, run 19). Both figures rest on the typical-only SRAM views and are estimates.
 
 The 2% static drop of each rail is split into 1.6% at the top and 0.4% in the lane, since the drops of the two levels add. The drops at the sustained workload are given in the following table.
 
 =======  ================  ================  ==============  =======
 Rail     Top (1.6%)        Lane (0.4%)       Sum             Limit
 =======  ================  ================  ==============  =======
-VDD      1.070%            0.298%            1.368%          2%
-VSS      1.396%            0.315%            1.711%          2%
+VDD      1.096%            0.298%            1.394%          2%
+VSS      1.439%            0.316%            1.755%          2%
 =======  ================  ================  ==============  =======
 
-The top's figures come from so_th_whole at 62dd6e9, and the lane's from so_l12_whole at 62dd6e9. The top's analysis assumes a bump array at a 40 um pitch over the block, 7 columns by 5 rows, centred on the die, with VDD and VSS in a chessboard, 18 VDD bumps and 17 VSS bumps. Each bump feeds its net over a 16 um pad on M9, given as source points every 2 um along each M9 strap of its net under the pad, 324 points for VDD and 306 for VSS. The top's mesh has M8 and M9 straps 1.6 um wide at an 8 um pitch. A chip that feeds the block with fewer bumps, or through a smaller pad, must analyse the drop again, because M9 is thin and the top's share has 0.2% left on VSS.
+Both levels' figures come from the ``make signoff`` run of run 19. The top's analysis assumes a bump array at a 40 um pitch over the block, 7 columns by 5 rows, centred on the die, with VDD and VSS in a chessboard, 18 VDD bumps and 17 VSS bumps. Each bump feeds its net over a 16 um pad on M9, given as source points every 2 um along each M9 strap of its net under the pad, 324 points for VDD and 306 for VSS. The top's mesh has M8 and M9 straps 1.6 um wide at an 8 um pitch. A chip that feeds the block with fewer bumps, or through a smaller pad, must analyse the drop again, because M9 is thin and the top's share has 0.16% left on VSS.
 
 11. Estimates
 =============
@@ -376,10 +376,10 @@ The fakeram GDS cells are empty, so rfd_top.gds holds no SRAM layout. The chip m
 
 The following items are open.
 
-- The block is not signed off. The top's size, routing, clocks and electrical checks are open, and the levels and record checks wait for the two whole runs to be recorded.
-- The top has one routing violation, an M6 spacing miss at the west pin ``reg_rdata[20]``, 49 pins over the 75 ps slew limit at SS and 2 clock pins over the 45 ps clock limit at TT (so_th at d5305df).
-- Clock trunk wire leaves M6 and M7 outside pin access in 38 of 102 trunk nets at the top, 218.5 um in all, mostly on M5, and in 25 of 110 at the lane, 80.1 um (clock_layers_rfd_top.txt, clock_layers_rfd_lane.txt).
-- The figures of these notes come from the development databases and will be replaced from the release run.
+- The block is not signed off. The top misses setup at ``scan_out[14]`` by 60.5 ps and at ``scan_out[6]`` by 54.8 ps at SS in the functional mode, where the interface leaves ``scan_out`` undefined. Each chain ends in an east lane, and the wire to the west edge crosses the die. In the shift mode the same outputs pass by 4.47 ns. The lane's constraints now give the scan outputs a tighter budget, on a lane not yet signed off under a top (run 19).
+- Clock trunk wire leaves M6 and M7 outside pin access in 28 of 242 trunk nets at the top, 13.3 um in all, and in 11 of 150 at the lane, 7.1 um (clock_layers_rfd_top.txt, clock_layers_rfd_lane.txt).
+- The Liberty at SS aged gives six scan-output arcs 10.1 to 11.5 ps earlier than flat timing, over the check's tolerance of 10 ps (liberty_check_ss_aged.txt is not written, and the check's log stays in the work folder). The FF view passes.
+- Figures marked "development" were not measured again on the release build.
 - The views take an ideal transition at the clock ports (section 4).
 - In the top's GDS every shape of the library cells that the lane also uses stands twice, since the lane's GDS was merged with its own copies of those cells. The shapes are identical, and drc and lvs pass on the GDS.
 - The M9 supply straps end 9 nm past the south and north edges, in the GDS and in the abstract's supply pins, 74 rectangles in all (development). The abstract's obstructions are cut back to the outline.

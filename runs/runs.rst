@@ -624,6 +624,46 @@ Each run that decided something is listed in the following table. Timing is the 
      - 0
      - n/a
      - n/a
+   * - rfd_top, make signoff (29e0e20, build/flow/rfd_top)
+     - global route and repair
+     - -27.4
+     - -50.5
+     - not read
+     - 0
+     - n/a
+     - n/a
+   * - rfd_top, make signoff (29e0e20, build/flow/rfd_top)
+     - ECO and whole sign-off
+     - -60.5 at sign-off
+     - -115.3
+     - +7.7 at sign-off
+     - n/a
+     - 0
+     - 11,332
+   * - rfd_lane, scan outputs at 70% (670c018, second checkout)
+     - global route and repair
+     - +8.3
+     - 0
+     - not read
+     - 0
+     - n/a
+     - n/a
+   * - rfd_lane, scan outputs at 70% (670c018, second checkout)
+     - ECO
+     - +3.6
+     - 0
+     - +6.0
+     - n/a
+     - 0
+     - n/a
+   * - rfd_top on that lane (670c018, second checkout)
+     - global route and repair
+     - +10.3
+     - 0
+     - not read
+     - 0
+     - n/a
+     - n/a
 
 The sign-off function and CI runs are given in the following table.
 
@@ -718,6 +758,14 @@ hA3/so_top, so_lane        bee50aa         bench, coverage, mutants, faults pass
 CI at bee50aa              bee50aa         CI PASS in 22.5 min, clean clone, empty HOME
 so_ti                      98b6a1a         flow_ti before ECO: routing and clocks pass, 7 slew pins at SS, two stale rows
 so_lane18                  8ecabd1         build/flow/rfd_lane: routing, electrical, slack (+0.7 ps), clocks pass
+make signoff, lane         29e0e20         SIGNOFF PASS, 28 passed, recorded
+make signoff, top          29e0e20         SIGNOFF FAIL: slack on 2 scan outputs, stale electrical row, crossings entry
+make signoff, own checks   29e0e20         reset, scan shift, scan paths, floorplan pass; clock layers and flat func/slow fail
+so_cross19                 bedb976 (tree)  crossings passes on the top with the freed counts by pattern
+lane release               29e0e20         SIGNOFF PASS with the release bars (first try failed only record)
+top release                bedb976         SIGNOFF FAIL, 30 passed, slack alone fails on 2 scan outputs
+make handoff               29e0e20         every view written; Liberty passes at FF, fails at SS aged on 6 scan-output arcs
+CI at f4ee71f              f4ee71f         CI PASS in 25.9 min beside other runs, clean clone, empty HOME
 =========================  ==============  ==================================================
 
 The records are these.
@@ -740,3 +788,4 @@ The records are these.
 - runs/16_placed_timing_and_scan_false_path.rst: placed timing of both levels, the rebuilt top's placement and the scan paths into the lanes.
 - runs/17_bench_worst_seed_and_fabric_reset.rst: the worst-compression seed, the luma refill, TILES_DONE after a fabric reset and the bench's time.
 - runs/18_closure_classes_and_stage_runner.rst: pins against straps, the lanes' entry latches, the tree's buffers, trunk guides beside straps, the lane's slew rounds and the stage stamps.
+- runs/19_make_signoff_and_release.rst: the first whole make signoff run, the east lanes' scan outputs, the release runs and the hand-off views.
