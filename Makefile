@@ -70,8 +70,7 @@ export STAGE_SETTINGS = NUM_CORES=$(NUM_CORES) DONT_USE=$(DONT_USE)
 
 COMMON_INPUTS = flow/common/settings.mk flow/$(LEVEL)/config.mk flow/common/setup.tcl
 
-LANE_RTL = designs/rfd_lane.json \
-    $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/rfd_lane.json"))["files"]))')
+LANE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/rfd_lane.json"))["files"]))')
 TOP_RTL  = $(sort $(wildcard rtl/*.sv))
 
 SYNTH_INPUTS     = $(COMMON_INPUTS) $(if $(filter rfd_lane,$(LEVEL)),$(LANE_RTL),$(TOP_RTL)) \

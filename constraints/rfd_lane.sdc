@@ -90,3 +90,8 @@ set_input_delay  {*}$outside -max $budget [all_inputs -no_clocks]
 set_input_delay  {*}$outside -min 0       [all_inputs -no_clocks]
 set_output_delay {*}$outside -max $budget [all_outputs]
 set_output_delay {*}$outside -min 0       [all_outputs]
+
+# The chains of the east lanes leave the block on its west edge, so at the
+# top their scan outputs cross the die with no register. They get 70%.
+set scan_budget [expr {0.7 * $core_period}]
+set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]

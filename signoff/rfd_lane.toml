@@ -41,6 +41,15 @@ output_ns = [0.0, 0.565]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5
 
+# The scan outputs of the east lanes cross the die to the top's west edge
+# with no register on the way, so the top's side takes 70%.
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.660]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
 [[timing.port]]
 name       = "*"
 modes      = ["shift"]
