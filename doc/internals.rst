@@ -12,7 +12,7 @@ All units inside the lane and the core side of the top run on core_clk and reset
 2. Lane boundary
 ================
 
-Every lane output is driven by a flop, and every lane input is registered before any logic inside the lane. The top registers the lane outputs before use and drives the lane inputs from flops. The ports of ``rfd_lane`` are listed in the following table.
+Every lane output is driven by a flop, and every lane input is registered before any logic inside the lane. The top registers the lane outputs before use and drives the lane inputs from flops. The lane's constraints leave 60% of the period outside for each port. The scan outputs are the exception, since each chain's last flop reaches the top's west edge without another register, and from the east lanes that wire crosses the die. They leave 70% outside. The ports of ``rfd_lane`` are listed in the following table.
 
 =====================  =====  =====  ==========================================================
 Port                   Dir    Width  Function
