@@ -9,7 +9,7 @@ Run 19: the first whole ``make signoff`` run, and release 1.0
 
 Release runs (``signoff run --release``) followed at both levels (build/signoff/rfd_lane_release, build/signoff/rfd_top_release). The lane's ran in the checkout of 29e0e20 once the lane's figures had been recorded, before they were committed, and the top's ran on commit bedb976, which commits those figures, the new pending rows and the crossing entry of section 4. Neither change is read by the lane's run. A lane release run before the record failed only its record check. ``make handoff -j2`` built the hand-off views from the same databases.
 
-A lane with the scan-output budget of section 3 was built in a second checkout on commit 670c018 (eight threads, nice 15), and its views were written. A top on it reached its detailed route, where it was stopped by the kernel for memory (its processes carried an OOM score of 1000, so that the runs above were spared).
+A lane with the scan-output budget of section 3 was built in a second checkout on commit cb067ca (eight threads, nice 15), and its views were written. A top on it reached its detailed route, where it was stopped by the kernel for memory (its processes carried an OOM score of 1000, so that the runs above were spared). Once the release runs had ended, the release build's level folders were set aside and these two took their place under build/flow. The lane's stamps and the top's up to its tree match the lane change as committed, so the next ``make signoff`` starts at the top's route.
 
 2. The top's route and ECO
 ==========================
@@ -61,7 +61,7 @@ The tool's lines are given below::
     scan_out[14] (output)                1055.28 1118.82  -63.54 (VIOLATED)          (flow's final view)
     lane_slot[3].present.lane_unit/scan_out[2] (rfd_lane)   662.6  963.8 / scan_out[14] 1118.8
     scan_out[2] (output)   681.72  674.45    7.27 (MET)                              (lane of run 18)
-    scan_out[2] (output)   583.70  556.52   27.18 (MET)                              (lane of 670c018)
+    scan_out[2] (output)   583.70  556.52   27.18 (MET)                              (lane of cb067ca)
     SIGNOFF PASS rfd_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, record
     fail output_setup/func/SS: -0.060539 ns (at least 0), lane_slot[3].present.lane_unit/scan_out[2] to scan_out[14]; 2 of 742 endpoints miss, by 0.1153 ns in all
     fail pending/*: nothing fails under the pending row rfd_top:electrical: remove the row
@@ -99,10 +99,10 @@ Top clock slew, port skew         37.6, 10.6 ps (flow_ti)     27.6, 10.3 ps
 Top routing                       0 violations (flow_ti)      0 violations, drc pass
 Top trunk nets below M6           12 of 146, 10.2 um          28 of 242, 13.3 um
                                   (flow_ti, before ECO)
-Lane scan output, chain 2         674.4 ps after the clock    556.5 ps (lane of 670c018)
+Lane scan output, chain 2         674.4 ps after the clock    556.5 ps (lane of cb067ca)
                                   (run 18)
 Lane setup, hold (flow's view)    +0.7, +7.6 ps (run 18)      +3.6, +6.0 ps (lane of
-                                                              670c018)
+                                                              cb067ca)
 Hand-off Liberty at SS aged       pass (development)          6 scan-output arcs over
                                                               10 ps, worst 11.5 ps
 ================================  ==========================  ==========================

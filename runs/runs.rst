@@ -640,7 +640,7 @@ Each run that decided something is listed in the following table. Timing is the 
      - n/a
      - 0
      - 11,332
-   * - rfd_lane, scan outputs at 70% (670c018, second checkout)
+   * - rfd_lane, scan outputs at 70% (cb067ca, second checkout)
      - global route and repair
      - +8.3
      - 0
@@ -648,7 +648,7 @@ Each run that decided something is listed in the following table. Timing is the 
      - 0
      - n/a
      - n/a
-   * - rfd_lane, scan outputs at 70% (670c018, second checkout)
+   * - rfd_lane, scan outputs at 70% (cb067ca, second checkout)
      - ECO
      - +3.6
      - 0
@@ -656,7 +656,7 @@ Each run that decided something is listed in the following table. Timing is the 
      - n/a
      - 0
      - n/a
-   * - rfd_top on that lane (670c018, second checkout)
+   * - rfd_top on that lane (cb067ca, second checkout)
      - global route and repair
      - +10.3
      - 0
