@@ -765,7 +765,7 @@ so_cross19                 bedb976 (tree)  crossings passes on the top with the 
 lane release               29e0e20         SIGNOFF PASS with the release bars (first try failed only record)
 top release                bedb976         SIGNOFF FAIL, 30 passed, slack alone fails on 2 scan outputs
 make handoff               29e0e20         every view written; Liberty passes at FF, fails at SS aged on 6 scan-output arcs
-CI at f4ee71f              f4ee71f         CI PASS in 25.9 min beside other runs, clean clone, empty HOME
+CI at f8ea268              f8ea268         CI PASS in 20.6 min, clean clone, empty HOME (25.9 min at the lane change beside other runs)
 =========================  ==============  ==================================================
 
 The records are these.
