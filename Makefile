@@ -173,25 +173,53 @@ eco:
 # router's result follows it, then runs and records the sign-off command on
 # each level and the project's own checks. Every check runs even after a
 # failure, and the target fails if any of them failed.
+#
+# The lane's sign-off and own checks run while the top is built, on the side
+# cores. They read the lane's finished results only. Their OOM score is raised
+# so that the top's detailed route keeps its memory if the host runs short.
+# The top's sign-off follows the lane's, since its levels check reads the
+# lane's report, and the top's own checks run beside it.
 SIGNOFF_CORES ?= 8
+SIDE_CORES    ?= 4
 
 LANE_FINAL = build/flow/rfd_lane/results/asap7/rfd_lane/base/6_final.odb
 TOP_FINAL  = build/flow/rfd_top/results/asap7/rfd_top/base/6_final.odb
+CHECK_LOGS = build/logs
 
-.PHONY: signoff flat-timing
+.PHONY: signoff signoff-lane signoff-top own-lane own-top flat-timing
 signoff:
 	$(MAKE) lane NUM_CORES=$(SIGNOFF_CORES)
-	$(MAKE) top NUM_CORES=$(SIGNOFF_CORES)
+	mkdir -p $(CHECK_LOGS)
 	status=0; \
-	signoff run signoff/rfd_lane.toml -j $(SIGNOFF_CORES) --record --out build/signoff/rfd_lane || status=1; \
-	signoff run signoff/rfd_top.toml -j $(SIGNOFF_CORES) --record --out build/signoff/rfd_top || status=1; \
+	choom -n 1000 -- $(MAKE) -k signoff-lane own-lane > $(CHECK_LOGS)/signoff_rfd_lane.log 2>&1 & side=$$!; \
+	$(MAKE) top NUM_CORES=$(SIGNOFF_CORES) || status=1; \
+	wait $$side || status=1; \
+	cat $(CHECK_LOGS)/signoff_rfd_lane.log; \
+	$(MAKE) own-top > $(CHECK_LOGS)/own_rfd_top.log 2>&1 & side=$$!; \
+	$(MAKE) signoff-top || status=1; \
+	wait $$side || status=1; \
+	cat $(CHECK_LOGS)/own_rfd_top.log; \
+	exit $$status
+
+signoff-lane:
+	signoff run signoff/rfd_lane.toml -j $(SIDE_CORES) --record --out build/signoff/rfd_lane
+
+signoff-top:
+	signoff run signoff/rfd_top.toml -j $(SIGNOFF_CORES) --record --out build/signoff/rfd_top
+
+own-lane:
+	status=0; \
 	scripts/check_reset.sh || status=1; \
 	SCAN_NETLIST=$(LANE_FINAL) scripts/check_scan_shift.sh || status=1; \
-	LEVEL=rfd_top SCAN_NETLIST=$(TOP_FINAL) SCAN_LANE_NETLIST=$(LANE_FINAL) scripts/check_scan_shift.sh || status=1; \
 	ROUTED_DATABASE=$(LANE_FINAL) openroad -no_init -exit scripts/check_clock_layers.tcl || status=1; \
+	SCAN_CHAINS_EXPECTED=1 LEVEL=rfd_lane openroad -no_init -exit scripts/check_floorplan.tcl || status=1; \
+	exit $$status
+
+own-top:
+	status=0; \
+	LEVEL=rfd_top SCAN_NETLIST=$(TOP_FINAL) SCAN_LANE_NETLIST=$(LANE_FINAL) scripts/check_scan_shift.sh || status=1; \
 	ROUTED_DATABASE=$(TOP_FINAL) openroad -no_init -exit scripts/check_clock_layers.tcl || status=1; \
 	ROUTED_DATABASE=$(TOP_FINAL) openroad -no_init -exit scripts/check_scan_paths.tcl || status=1; \
-	SCAN_CHAINS_EXPECTED=1 LEVEL=rfd_lane openroad -no_init -exit scripts/check_floorplan.tcl || status=1; \
 	SCAN_CHAINS_EXPECTED=1 LEVEL=rfd_top openroad -no_init -exit scripts/check_floorplan.tcl || status=1; \
 	sta -no_init -exit scripts/flat_timing.tcl || status=1; \
 	exit $$status
