@@ -28,10 +28,10 @@ Release 1.0 is not signed off. It is the build of ``make signoff`` on commit 29e
      - the top's final GDS, which merges the lane's. A check before the copy finds the lane's structure in it with the lane's own shapes and instances, placed four times
    * - rfd_top.lef
      - abstract of the top
-     - ``write_abstract_lef -bloat_occupied_layers`` in the slow view session, with every obstruction cut back to the outline
+     - ``write_abstract_lef -bloat_occupied_layers`` in an OpenROAD session on the top's final database, with every obstruction cut back to the outline
    * - rfd_top_ss_aged.lib
      - timing view at SS with the aging derate
-     - ``write_timing_model`` in a session with the slow corner alone, then every arc timed again with the grade's derates (section 5)
+     - ``write_timing_model`` in an sta session on the flat netlists of the top and the four lanes with their parasitics, with the slow corner alone, then every arc timed again with the grade's derates (section 5)
    * - rfd_top_ff.lib
      - timing view at FF without aging, for hold
      - as above, with the fast corner alone

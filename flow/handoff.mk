@@ -130,30 +130,33 @@ $(HANDOFF_DIR)/rfd_lane_%.spef: $(HANDOFF_WORK)/rfd_lane.spef
 # Timing views and abstract
 # ----------------------------------------------------------------------------
 
-# One session a corner, from the project's SDC in the functional mode,
-# without a driving cell on the clock ports
+# One sta session a corner on the flat netlists, from the project's SDC in
+# the functional mode, without a driving cell on the clock ports
 HANDOFF_VIEW = HANDOFF_STEP=view HANDOFF_LEVEL=rfd_top \
-    HANDOFF_DATABASE=$(HANDOFF_TOP)/6_final.odb \
+    HANDOFF_TOP_NETLIST=$(HANDOFF_TOP)/6_final.v \
+    HANDOFF_LANE_NETLIST=$(HANDOFF_LANE)/6_final.v \
     HANDOFF_SPEF=$(HANDOFF_WORK)/rfd_top.spef \
+    HANDOFF_LANE_SPEF=$(HANDOFF_WORK)/rfd_lane.spef \
     HANDOFF_LANE_VIEWS=$(HANDOFF_LANE) \
     HANDOFF_WORK=$(HANDOFF_WORK) \
     HANDOFF_MODE=func
 
-HANDOFF_VIEW_INPUTS = $(HANDOFF_WORK)/rfd_top.spef $(HANDOFF_SCRIPT) $(HANDOFF_SDC) \
-    $(CURDIR)/scripts/check_liberty.tcl $(HANDOFF_WORK)/sources
+HANDOFF_VIEW_INPUTS = $(HANDOFF_WORK)/rfd_top.spef $(HANDOFF_WORK)/rfd_lane.spef $(HANDOFF_SCRIPT) \
+    $(HANDOFF_SDC) $(CURDIR)/scripts/check_liberty.tcl $(HANDOFF_WORK)/sources
 
 $(HANDOFF_DIR)/rfd_top_ss_aged.lib: $(HANDOFF_VIEW_INPUTS)
-	$(HANDOFF_VIEW) HANDOFF_CORNER=slow HANDOFF_OUT=$@ HANDOFF_LEF=$(HANDOFF_DIR)/rfd_top.lef \
-	    openroad -no_init -exit $(HANDOFF_SCRIPT) > $(HANDOFF_WORK)/view_slow.log 2>&1 || { tail -20 $(HANDOFF_WORK)/view_slow.log; exit 1; }
+	$(HANDOFF_VIEW) HANDOFF_CORNER=slow HANDOFF_OUT=$@ \
+	    sta -no_init -exit $(HANDOFF_SCRIPT) > $(HANDOFF_WORK)/view_slow.log 2>&1 || { tail -20 $(HANDOFF_WORK)/view_slow.log; exit 1; }
 	grep -A5 "^Arcs timed again" $(HANDOFF_WORK)/view_slow.log
-
-$(HANDOFF_DIR)/rfd_top.lef: $(HANDOFF_DIR)/rfd_top_ss_aged.lib
-	test -s $@
 
 $(HANDOFF_DIR)/rfd_top_ff.lib: $(HANDOFF_VIEW_INPUTS)
 	$(HANDOFF_VIEW) HANDOFF_CORNER=fast HANDOFF_OUT=$@ \
-	    openroad -no_init -exit $(HANDOFF_SCRIPT) > $(HANDOFF_WORK)/view_fast.log 2>&1 || { tail -20 $(HANDOFF_WORK)/view_fast.log; exit 1; }
+	    sta -no_init -exit $(HANDOFF_SCRIPT) > $(HANDOFF_WORK)/view_fast.log 2>&1 || { tail -20 $(HANDOFF_WORK)/view_fast.log; exit 1; }
 	grep -A5 "^Arcs timed again" $(HANDOFF_WORK)/view_fast.log
+
+$(HANDOFF_DIR)/rfd_top.lef: $(HANDOFF_SCRIPT) $(HANDOFF_WORK)/sources
+	HANDOFF_STEP=abstract HANDOFF_LEVEL=rfd_top HANDOFF_DATABASE=$(HANDOFF_TOP)/6_final.odb HANDOFF_OUT=$@ \
+	    openroad -no_init -exit $(HANDOFF_SCRIPT) > $(HANDOFF_WORK)/abstract.log 2>&1 || { tail -20 $(HANDOFF_WORK)/abstract.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Constraints and grade

@@ -361,15 +361,14 @@ set sdc          [env_or LIBERTY_SDC          [file join $root constraints rfd_t
 set lane_count   [env_or LIBERTY_LANE_COUNT 4]
 
 # Tolerances in ps. Every input ends at the top's own registers, so its
-# setup and hold must match flat timing to rounding. The scan outputs leave
-# through the lanes, whose views take the transition at their clock pin as
-# ideal, where the top's tree gives 23 to 32 ps at SS. A lane's scan output
-# comes 6.9 ps later with 30 ps there, and the scan outputs read up to 7.5 ps
-# early at SS and 7.0 ps at FF on the development databases.
+# setup and hold must match flat timing to rounding. The view is written from
+# the flat netlists, and its clock-to-output tables are exact only at the
+# port's own load. Read at that load plus the SDC's, the scan outputs of the
+# release databases came 3.2 ps early at SS, so 5 ps is allowed.
 set tolerances [dict create \
     setup           [env_or LIBERTY_CHECK_TOLERANCE 1.0] \
     hold            [env_or LIBERTY_CHECK_TOLERANCE 1.0] \
-    clock-to-output [env_or LIBERTY_OUTPUT_TOLERANCE 10.0]]
+    clock-to-output [env_or LIBERTY_OUTPUT_TOLERANCE 5.0]]
 
 # The flow's corner list, without the lane's own views
 set setting [dict get {slow SLOW_LIB_FILES fast FAST_LIB_FILES typical TYPICAL_LIB_FILES} $corner]

@@ -334,7 +334,6 @@ if [[ " $levels " != *" rfd_top "* ]]; then
 elif [ ! -r "$handoff/sources.txt" ]; then
     miss "liberty views: no hand-off in $handoff (make handoff)"
 else
-    top_results=$(awk '$1 == "top" { print $2 }' "$handoff/sources.txt")
     lane_results=$(awk '$1 == "lane" { print $2 }' "$handoff/sources.txt")
 
     for corner in ${LIBERTY_CORNERS-slow fast}; do
@@ -356,9 +355,10 @@ else
 
         rm -f "$view"
         if ! env HANDOFF_STEP=view HANDOFF_LEVEL=rfd_top HANDOFF_CORNER=$corner \
-                HANDOFF_DATABASE=$top_results/6_final.odb HANDOFF_SPEF=$handoff/rfd_top_$suffix.spef \
+                HANDOFF_TOP_NETLIST=$handoff/rfd_top.v HANDOFF_LANE_NETLIST=$handoff/rfd_lane.v \
+                HANDOFF_SPEF=$handoff/rfd_top_$suffix.spef HANDOFF_LANE_SPEF=$handoff/rfd_lane_$suffix.spef \
                 HANDOFF_LANE_VIEWS=$lane_results HANDOFF_WORK=$work/$name HANDOFF_OUT=$view $settings \
-                openroad -no_init -exit flow/common/handoff_views.tcl > "$work/$name.build.log" 2>&1 ||
+                sta -no_init -exit flow/common/handoff_views.tcl > "$work/$name.build.log" 2>&1 ||
            [ ! -r "$view" ]; then
             miss "$name: view not written ($work/$name.build.log)"
             continue

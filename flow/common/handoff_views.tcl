@@ -37,10 +37,58 @@ if {$step eq "parasitics"} {
 }
 
 # ----------------------------------------------------------------------------
-# Libraries
+# Abstract
 # ----------------------------------------------------------------------------
 
-# The flow's corner list, with the lanes' own views at the top
+# With -bloat_occupied_layers the obstructions cover the bounding box of every
+# shape, and supply straps end a few nanometres past the outline. Each box is
+# cut back to the outline, so that a router does not read a short at the edge.
+if {$step eq "abstract"} {
+    read_db [readable $::env(HANDOFF_DATABASE)]
+    set lef $::env(HANDOFF_OUT)
+    write_abstract_lef -bloat_occupied_layers $lef
+
+    set block  [ord::get_db_block]
+    set die    [$block getDieArea]
+    set scale  [$block getDbUnitsPerMicron]
+    set width  [expr {double([$die dx]) / $scale}]
+    set height [expr {double([$die dy]) / $scale}]
+
+    set file [open $lef]
+    set lines [split [read -nonewline $file] \n]
+    close $file
+
+    set inside  0
+    set clipped {}
+    foreach line $lines {
+        if {[regexp {^\s*OBS\s*$} $line]} {
+            set inside 1
+        } elseif {$inside && [regexp {^\s*END\s*$} $line]} {
+            set inside 0
+        }
+        if {$inside && [regexp {^(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> lead x1 y1 x2 y2]} {
+            set x1 [expr {max($x1, 0.0)}]
+            set y1 [expr {max($y1, 0.0)}]
+            set x2 [expr {min($x2, $width)}]
+            set y2 [expr {min($y2, $height)}]
+            set line [format "%s%.3f %.3f %.3f %.3f ;" $lead $x1 $y1 $x2 $y2]
+        }
+        lappend clipped $line
+    }
+
+    set file [open $lef w]
+    puts $file [join $clipped \n]
+    close $file
+    puts "handoff_views.tcl: $lef"
+    exit
+}
+
+# ----------------------------------------------------------------------------
+# Libraries and design
+# ----------------------------------------------------------------------------
+
+# The flow's corner list. The SDC is written on the routed database with the
+# lanes' own views, and the timing view in sta on the flat netlists.
 set corner $::env(HANDOFF_CORNER)
 if {$corner ni {slow fast typical}} {
     error "handoff_views.tcl: HANDOFF_CORNER must be slow, fast or typical, not '$corner'"
@@ -54,14 +102,36 @@ set output [exec env -u MAKEFLAGS -u MAKELEVEL make -s -C [env_or FLOW_HOME /opt
 if {![regexp "(?n)^$setting: *(.+)$" $output -> libraries]} {
     error "handoff_views.tcl: no $setting from the flow"
 }
+if {$step eq "view"} {
+    set libraries [lsearch -all -inline -not -glob $libraries */rfd_lane_*.lib]
+}
 
 suppress_msg 1212
 foreach library $libraries {
     read_liberty [readable $library]
 }
 
-read_db [readable $::env(HANDOFF_DATABASE)]
-read_spef [readable $::env(HANDOFF_SPEF)]
+# The lanes' views take the transition at their clock pin as ideal, and the
+# top's tree gives about 26 ps there at SS, so a view written over them reads
+# the lanes' scan outputs about 11 ps early. The timing view is therefore
+# written from the flat netlists, with each lane's parasitics under its
+# instance after the top's.
+if {$step eq "view"} {
+    read_verilog [readable $::env(HANDOFF_LANE_NETLIST)]
+    read_verilog [readable $::env(HANDOFF_TOP_NETLIST)]
+    link_design $level
+    read_spef [readable $::env(HANDOFF_SPEF)]
+    set lanes [get_cells -filter "ref_name == rfd_lane" *]
+    if {[llength $lanes] != 4} {
+        error "handoff_views.tcl: [llength $lanes] lanes in the flat netlist, 4 expected"
+    }
+    foreach lane $lanes {
+        read_spef -path [get_full_name $lane] [readable $::env(HANDOFF_LANE_SPEF)]
+    }
+} else {
+    read_db [readable $::env(HANDOFF_DATABASE)]
+    read_spef [readable $::env(HANDOFF_SPEF)]
+}
 
 # The SDC takes its mode and grade from sign-off's variables
 set ::env(SIGNOFF_MODE)   [env_or HANDOFF_MODE func]
@@ -187,49 +257,3 @@ puts $file [join $lines \n]
 close $file
 file delete $raw
 puts "handoff_views.tcl: $view, [dict size $replacements] tables with the grade's derates at $corner"
-
-# ----------------------------------------------------------------------------
-# Abstract
-# ----------------------------------------------------------------------------
-
-if {[env_or HANDOFF_LEF ""] eq ""} {
-    exit
-}
-set lef $::env(HANDOFF_LEF)
-write_abstract_lef -bloat_occupied_layers $lef
-
-# With -bloat_occupied_layers the obstructions cover the bounding box of every
-# shape, and supply straps end a few nanometres past the outline. Each box is
-# cut back to the outline, so that a router does not read a short at the edge.
-set block  [ord::get_db_block]
-set die    [$block getDieArea]
-set scale  [$block getDbUnitsPerMicron]
-set width  [expr {double([$die dx]) / $scale}]
-set height [expr {double([$die dy]) / $scale}]
-
-set file [open $lef]
-set lines [split [read -nonewline $file] \n]
-close $file
-
-set inside  0
-set clipped {}
-foreach line $lines {
-    if {[regexp {^\s*OBS\s*$} $line]} {
-        set inside 1
-    } elseif {$inside && [regexp {^\s*END\s*$} $line]} {
-        set inside 0
-    }
-    if {$inside && [regexp {^(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> lead x1 y1 x2 y2]} {
-        set x1 [expr {max($x1, 0.0)}]
-        set y1 [expr {max($y1, 0.0)}]
-        set x2 [expr {min($x2, $width)}]
-        set y2 [expr {min($y2, $height)}]
-        set line [format "%s%.3f %.3f %.3f %.3f ;" $lead $x1 $y1 $x2 $y2]
-    }
-    lappend clipped $line
-}
-
-set file [open $lef w]
-puts $file [join $clipped \n]
-close $file
-puts "handoff_views.tcl: $lef"
