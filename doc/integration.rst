@@ -211,23 +211,26 @@ A clock-to-output table is indexed by the total load on the block's output drive
 5.3 Against flat timing
 -----------------------
 
-scripts/check_liberty.tcl times the same port arcs flat, on the handed-off netlists of the top and the four lanes with their parasitics, the project's SDC without a driving cell on the clock ports, the same corner and the grade's derates. Each input's setup and hold and each output's clock-to-output at the SDC's 5 fF are compared with the view. Setup and hold must agree within 1 ps, because every input ends at the top's own registers. Clock-to-output must agree within 10 ps, because the scan outputs leave through the lanes, whose views take an ideal transition at their clock pins (section 4). Insertion delays are not compared, since the view's end at the lanes' clock pins and flat timing's inside the lanes. The development results are given in the following table, as the view's figure less flat timing's.
+The views are written in sta from the flat netlists of the top and the four lanes, with each lane's parasitics under its instance. A view written over the lanes' own views would take their clock pins' transition as ideal, and the top's tree gives about 26 ps there at SS. That view read the lanes' scan outputs up to 11.5 ps early on the databases of run 19.
+
+scripts/check_liberty.tcl times the same port arcs flat, on the handed-off netlists and parasitics, the project's SDC without a driving cell on the clock ports, the same corner and the grade's derates. Each input's setup and hold and each output's clock-to-output at the SDC's 5 fF are compared with the view. Setup and hold must agree within 1 ps. Clock-to-output must agree within 5 ps, since the view's tables are exact only at the port's own load and linear between their points. Each clock's least and greatest insertion delay, which the flat view counts to the lanes' registers, must agree within 1 ps. The results on the databases of run 19 are given in the following table, as the view's figure less flat timing's.
 
 =================  ======  ==================  ==================  =============================
 Arc                Arcs    SS aged, worst      FF, worst           Where
 =================  ======  ==================  ==================  =============================
 setup              1,448   0.00 ps             0.00 ps             every input
 hold               1,436   0.00 ps             0.00 ps             every input
-clock-to-output    1,484   -7.48 ps            -6.95 ps            ``scan_out``, through the lanes
+clock-to-output    1,484   -3.18 ps            -3.01 ps            ``scan_out[4]``
+insertion          12      0.00 ps             not run             every clock
 =================  ======  ==================  ==================  =============================
 
-The check fails on views written from the same database by the same script with one setting changed (scripts/test_own_checks.sh), as the following table gives (development). The driving cell of the SDC, a BUFx2 at each clock port, moves every arc by 12 to 16 ps at SS. The sign-off command does not judge a block's Liberty against its layout, and this check stands beside it.
+The check fails on views written from the same database by the same script with one setting changed (scripts/test_own_checks.sh), as the following table gives for the databases of run 19, before insertion was compared. The driving cell of the SDC, a BUFx2 at each clock port, moves every arc by 12 to 16 ps at SS. The sign-off command does not judge a block's Liberty against its layout, and this check stands beside it.
 
 =======================================  ============  ============  =================  ==================
 View checked at SS                       Setup         Hold          Clock-to-output    Arcs beyond
 =======================================  ============  ============  =================  ==================
-written at the typical corner            -89.23 ps     -132.06 ps    -368.45 ps         4,246 of 4,368
-written with a driving cell on clocks    -11.80 ps     +16.38 ps     +15.81 ps          4,352 of 4,368
+written at the typical corner            -92.52 ps     -125.07 ps    -336.87 ps         4,319 of 4,368
+written with a driving cell on clocks    -11.80 ps     +16.43 ps     +15.76 ps          4,368 of 4,368
 =======================================  ============  ============  =================  ==================
 
 5.4 Figures at the ports

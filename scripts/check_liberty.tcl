@@ -269,8 +269,8 @@ proc port_figures {} {
         }
     }
 
-    # Clock insertion, to the clock pins of registers, SRAMs and lanes, as
-    # the writer counts it, without a lane's own latency
+    # Clock insertion, to the clock pins of registers and SRAMs as the
+    # writer counts it, the lanes' own among them in a flat session
     foreach clock [all_clocks] {
         captured report {report_clock_latency -include_internal_latency -clocks $clock -digits 6}
         set rf ""
@@ -361,13 +361,15 @@ set sdc          [env_or LIBERTY_SDC          [file join $root constraints rfd_t
 set lane_count   [env_or LIBERTY_LANE_COUNT 4]
 
 # Tolerances in ps. Every input ends at the top's own registers, so its
-# setup and hold must match flat timing to rounding. The view is written from
-# the flat netlists, and its clock-to-output tables are exact only at the
-# port's own load. Read at that load plus the SDC's, the scan outputs of the
-# release databases came 3.2 ps early at SS, so 5 ps is allowed.
+# setup and hold must match flat timing to rounding, as must each clock's
+# least and greatest insertion delay. The view is written from the flat
+# netlists, and its clock-to-output tables are exact only at the port's own
+# load. Read at that load plus the SDC's, the scan outputs of the databases
+# of run 19 came 3.2 ps early at SS, so 5 ps is allowed.
 set tolerances [dict create \
     setup           [env_or LIBERTY_CHECK_TOLERANCE 1.0] \
     hold            [env_or LIBERTY_CHECK_TOLERANCE 1.0] \
+    insertion       [env_or LIBERTY_CHECK_TOLERANCE 1.0] \
     clock-to-output [env_or LIBERTY_OUTPUT_TOLERANCE 5.0]]
 
 # The flow's corner list, without the lane's own views
@@ -396,7 +398,7 @@ puts [format "%-14s %s" "Lane netlist" $lane_netlist]
 puts [format "%-14s %s" "Lane SPEF"    $lane_spef]
 puts [format "%-14s %s" "Constraints"  $sdc]
 puts [format "%-14s %d files from %s" "Liberty" [llength $libraries] $setting]
-puts [format "%-14s %.1f ps setup and hold, %.1f ps clock-to-output" "Tolerance" \
+puts [format "%-14s %.1f ps setup, hold and insertion, %.1f ps clock-to-output" "Tolerance" \
     [dict get $tolerances setup] [dict get $tolerances clock-to-output]]
 
 foreach library $libraries {
@@ -494,22 +496,17 @@ lassign $result arcs loads
 # Comparison
 # ----------------------------------------------------------------------------
 
-set kinds    {setup hold clock-to-output}
+set kinds    {setup hold clock-to-output insertion}
 set worst    {}
 set counts   {}
 set beyond   {}
 set missing  {}
-# A view's insertion delay ends at the lanes' clock pins, and flat timing's
-# inside the lanes, so insertion is not compared
 dict for {key arc} $arcs {
     lassign $key pin related type table
     if {$table in {rise_transition fall_transition}} {
         continue
     }
     set kind [arc_kind $type]
-    if {$kind eq "insertion"} {
-        continue
-    }
     if {$kind eq ""} {
         lappend missing "[join $key /] (no rule for $type)"
         continue
@@ -530,7 +527,7 @@ dict for {key arc} $arcs {
     }
 }
 dict for {key value} $flat {
-    if {[arc_kind [lindex $key 2]] ne "insertion" && ![dict exists $arcs $key]} {
+    if {![dict exists $arcs $key]} {
         lappend missing "[join $key /] (not in the view)"
     }
 }
@@ -574,7 +571,7 @@ set summary [join [lmap kind $kinds {
 if {[llength $beyond] || [llength $missing]} {
     fail "[llength $beyond] arcs beyond the tolerance, [llength $missing] on one side only; worst $summary"
 }
-foreach kind {setup hold clock-to-output} {
+foreach kind $kinds {
     if {![dict exists $counts $kind]} {
         fail "no $kind arc compared"
     }
