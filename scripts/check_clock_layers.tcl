@@ -227,7 +227,8 @@ proc outside_reach {ax ay bx by boxes} {
 }
 
 # Wire length per layer, and for a trunk the length below M6 or above M7
-# outside pin access, both in database units
+# outside pin access, both in database units, with the run that has the
+# most of it
 proc net_wire {net kind} {
     set wire [$net getWire]
     if {$wire eq "NULL" || [$wire isGlobalWire]} {
@@ -235,6 +236,7 @@ proc net_wire {net kind} {
     }
     set lengths {}
     set outside {}
+    set longest {0}
     set boxes   [pin_boxes $net]
     set walker  [odb::new_dbWirePathItr]
     set path    [odb::dbWirePath]
@@ -258,6 +260,9 @@ proc net_wire {net kind} {
                     set away [outside_reach $x $y [$end getX] [$end getY] $boxes]
                     if {$away > 0} {
                         dict set outside $layer [expr {[value_of $outside $layer 0] + $away}]
+                        if {$away > [lindex $longest 0]} {
+                            set longest [list $away $layer $x $y [$end getX] [$end getY]]
+                        }
                     }
                 }
             }
@@ -269,7 +274,17 @@ proc net_wire {net kind} {
     if {[dict size $lengths] == 0} {
         error unrouted
     }
-    return [list $lengths $outside]
+    return [list $lengths $outside $longest]
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set inst [$iterm getInst]
+            return "[$inst getName] ([[$inst getMaster] getName])"
+        }
+    }
+    return "port [lindex [lmap bterm [$net getBTerms] {$bterm getName}] 0]"
 }
 
 proc add_into {name values} {
@@ -299,13 +314,13 @@ if {[catch {
             lappend unrouted $name
             continue
         }
-        lassign $wire lengths away
+        lassign $wire lengths away longest
         set class [dict get $totals $kind]
         add_into class $lengths
         dict set totals $kind $class
         add_into outside $away
         if {[dict size $away]} {
-            lappend violations [list $name [tcl::mathop::+ 0 {*}[dict values $away]] $away]
+            lappend violations [list $name [tcl::mathop::+ 0 {*}[dict values $away]] $away $longest [driver_of $net]]
         }
     }
 } message]} {
@@ -402,6 +417,15 @@ if {[llength $violations]} {
             }
         }
         puts [format "%-*s %12s  %s" $width $name [um $length] [join $parts {, }]]
+    }
+    puts ""
+    puts "Longest run of each, on its layer from end to end in um, and the net's driver:"
+    puts ""
+    foreach violation [lsort -real -decreasing -index 1 $violations] {
+        lassign $violation name - - longest driver
+        lassign $longest away layer x0 y0 x1 y1
+        puts [format "%-*s  %s %s (%s, %s) to (%s, %s)  %s" $width $name $layer [um $away] \
+            [um $x0] [um $y0] [um $x1] [um $y1] $driver]
     }
     puts ""
 }

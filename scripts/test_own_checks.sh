@@ -113,8 +113,9 @@ done
 
 # Each case writes a database from the routed one and names the level and
 # the verdict in its '# clock-layers:' line. A case that moves a wire names
-# its net, which must then be among the violations, so that a level that
-# fails on its own does not count as caught.
+# its net and the layer it went to, and the net must then be among the
+# violations with wire on that layer, so that a level that fails on its own
+# does not count as caught.
 for case_file in "$cases"/*.tcl; do
     name=$(basename "$case_file" .tcl)
     read -r level verdict < <(sed -n 's/^# clock-layers: *//p' "$case_file")
@@ -139,7 +140,9 @@ for case_file in "$cases"/*.tcl; do
     status=$?
     line=$(grep -E "^(PASS|FAIL) +clock-layers " "$work/$name.log")
     moved=$(sed -n 's/: [0-9.]* um moved from .*//p' "$work/$name.build.log")
-    listed=$(MOVED=$moved awk '$1 == ENVIRON["MOVED"] && $2 ~ /^[0-9]+\.[0-9]+$/ && $3 ~ /^M[0-9]$/ { print $1, $2, "um" }' "$work/$name.log")
+    lower=$(sed -n 's/.* um moved from M[0-9] to \(M[0-9]\)$/\1/p' "$work/$name.build.log")
+    listed=$(MOVED=$moved LOWER=$lower awk '$1 == ENVIRON["MOVED"] && $2 ~ /^[0-9]+\.[0-9]+$/ && $3 ~ /^M[0-9]$/ &&
+                                            index($0, ENVIRON["LOWER"] " ") { print $1, $2, "um" }' "$work/$name.log")
     if [ "$verdict" = PASS ] && [ $status -eq 0 ] && [[ $line == PASS* ]]; then
         echo "OK    $name: $line"
     elif [ "$verdict" = FAIL ] && [ $status -ne 0 ] && [[ $line =~ ^FAIL\ +clock-layers\ +[1-9][0-9]*\ of ]] &&

@@ -1,6 +1,6 @@
 # ============================================================================
 # clock_trunk_low.tcl
-# Longest wire of the lane's clock root moved below M6
+# Longest wire of a lane clock root moved below M6
 # ============================================================================
 # clock-layers: rfd_lane FAIL
 
@@ -9,37 +9,44 @@ odb::read_db $db $::env(IN)
 set block [[$db getChip] getBlock]
 set tech  [$db getTech]
 
-# The root net from core_clk to the first buffer is always a trunk
-set net  [[$block findBTerm core_clk] getNet]
-set wire [$net getWire]
-if {$wire eq "NULL"} {
-    error "core_clk is not routed"
+# The root net from core_clk and the root of each tree below it drive
+# further stages, so each is a trunk. The one with the longest M6 or M7
+# segment is rewritten.
+set candidates [list [[$block findBTerm core_clk] getNet]]
+foreach net [$block getNets] {
+    if {[string match clknet_0_* [$net getName]]} {
+        lappend candidates $net
+    }
 }
 
 # ----------------------------------------------------------------------------
-# Paths of the root net
+# Paths of a net
 # ----------------------------------------------------------------------------
 
-set walker [odb::new_dbWirePathItr]
-set path   [odb::dbWirePath]
-set step   [odb::dbWirePathShape]
-set paths  {}
-$walker begin $wire
-while {[$walker getNextPath $path]} {
-    set start  [$path cget -point]
-    set shapes {}
-    while {[$walker getNextShape $step]} {
-        set shape [$step cget -shape]
-        set end   [$step cget -point]
-        if {[$shape isSegment]} {
-            lappend shapes [list segment [$end getX] [$end getY]]
-        } elseif {[$shape getTechVia] ne "NULL"} {
-            lappend shapes [list tech_via [$shape getTechVia]]
-        } else {
-            lappend shapes [list via [$shape getVia]]
+proc wire_paths {wire} {
+    set walker [odb::new_dbWirePathItr]
+    set path   [odb::dbWirePath]
+    set step   [odb::dbWirePathShape]
+    set paths  {}
+    $walker begin $wire
+    while {[$walker getNextPath $path]} {
+        set start  [$path cget -point]
+        set shapes {}
+        while {[$walker getNextShape $step]} {
+            set shape [$step cget -shape]
+            set end   [$step cget -point]
+            if {[$shape isSegment]} {
+                lappend shapes [list segment [$end getX] [$end getY]]
+            } elseif {[$shape getTechVia] ne "NULL"} {
+                lappend shapes [list tech_via [$shape getTechVia]]
+            } else {
+                lappend shapes [list via [$shape getVia]]
+            }
         }
+        lappend paths [list [[$path cget -layer] getName] [$start getX] [$start getY] $shapes]
     }
-    lappend paths [list [[$path cget -layer] getName] [$start getX] [$start getY] $shapes]
+    odb::delete_dbWirePathItr $walker
+    return $paths
 }
 
 # ----------------------------------------------------------------------------
@@ -51,26 +58,37 @@ while {[$walker getNextPath $path]} {
 set lower   {M6 M4 M7 M5}
 set longest -1
 set length  0
-for {set i 0} {$i < [llength $paths]} {incr i} {
-    lassign [lindex $paths $i] layer x y shapes
-    if {![dict exists $lower $layer]} {
+set net     ""
+foreach candidate $candidates {
+    set wire [$candidate getWire]
+    if {$wire eq "NULL"} {
         continue
     }
-    foreach shape $shapes {
-        if {[lindex $shape 0] eq "segment"} {
-            set span [expr {abs([lindex $shape 1] - $x) + abs([lindex $shape 2] - $y)}]
-            if {$span > $length} {
-                set longest $i
-                set length  $span
+    set candidate_paths [wire_paths $wire]
+    for {set i 0} {$i < [llength $candidate_paths]} {incr i} {
+        lassign [lindex $candidate_paths $i] layer x y shapes
+        if {![dict exists $lower $layer]} {
+            continue
+        }
+        foreach shape $shapes {
+            if {[lindex $shape 0] eq "segment"} {
+                set span [expr {abs([lindex $shape 1] - $x) + abs([lindex $shape 2] - $y)}]
+                if {$span > $length} {
+                    set net     $candidate
+                    set paths   $candidate_paths
+                    set longest $i
+                    set length  $span
+                }
+                set x [lindex $shape 1]
+                set y [lindex $shape 2]
             }
-            set x [lindex $shape 1]
-            set y [lindex $shape 2]
         }
     }
 }
 if {$length < 5 * [$block getDbUnitsPerMicron]} {
-    error "no M6 or M7 segment of 5 um on [$net getName]"
+    error "no M6 or M7 segment of 5 um on the clock roots"
 }
+set wire [$net getWire]
 
 # ----------------------------------------------------------------------------
 # Rewritten wire
