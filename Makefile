@@ -83,7 +83,7 @@ CTS_INPUTS       = $(COMMON_INPUTS) $(wildcard flow/$(LEVEL)/clock_tree.tcl) $(a
                    cts.tcl clock_input.tcl sram_clock.tcl)
 ROUTE_INPUTS     = $(COMMON_INPUTS) $(wildcard flow/$(LEVEL)/global_route.tcl) \
                    $(addprefix flow/common/,post_global_route.tcl clock_guides.tcl)
-FINAL_INPUTS     = $(COMMON_INPUTS) $(addprefix flow/common/, \
+FINAL_INPUTS     = $(COMMON_INPUTS) $(wildcard flow/$(LEVEL)/eco_pin_access.tcl) $(addprefix flow/common/, \
                    eco.tcl eco_timing.tcl repeaters.tcl clock_guides.tcl)
 VIEW_INPUTS      = $(COMMON_INPUTS) flow/common/views.tcl
 
@@ -152,14 +152,17 @@ views:
 # report, a second slew repair on its extraction, the final report, then
 # setup and slew repair by cell swap on the new extraction, and the final
 # report and GDS
+# The top wraps the common ECO script with its pin-access moves
+ECO_SCRIPT = $(CURDIR)/$(or $(wildcard flow/$(LEVEL)/eco_pin_access.tcl),flow/common/eco.tcl)
+
 .PHONY: eco
 eco:
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-5_route do-5_route.sdc
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' \
-	    RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	    RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco run
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-finish
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' ECO_SPEF=$(RESULTS)/6_final.spef \
-	    RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_slew run
+	    RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_5_eco_slew run
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-finish
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' \
 	    RUN_SCRIPT=$(CURDIR)/flow/common/eco_timing.tcl RUN_LOG_NAME_STEM=5_6_eco_timing run
