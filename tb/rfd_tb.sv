@@ -922,6 +922,7 @@ module rfd_tb;
 
   function automatic void flush_and_requeue();
     int list[$];
+    int front;
 
     for (int entry = entry_first_open; entry < entry_count; entry++)
       if (entry_state[entry] == ENTRY_OPEN) begin
@@ -941,8 +942,11 @@ module rfd_tb;
     if (!requeue_enabled)
       return;
     if (fabric_mode == MODE_TILES) begin
+      // A presented header stays until taken, and its acceptance takes the
+      // first tile of the list, so the tiles sent again go behind it.
+      front = present_valid && present_header ? 1 : 0;
       for (int i = list.size() - 1; i >= 0; i--)
-        tile_work.push_front(list[i]);
+        tile_work.insert(front, list[i]);
     end else begin
       foreach (list[i])
         append_record_items(list[i]);
@@ -981,6 +985,8 @@ module rfd_tb;
         record = tile_work.pop_front();
         entry  = -1;
         lane   = next_lane;
+        if (record_slot[record] != slot)
+          fail($sformatf("bench: header of slot %0d taken while the first tile to send is for slot %0d", slot, record_slot[record]));
         if (lost) begin
           pending_requeue.push_back(record);
         end else begin
@@ -2132,6 +2138,7 @@ module rfd_tb;
     logic [31:0] value;
     int          tile_five;
     int          stale;
+    int          requeued;
 
     workload = load_records("workload", count);
     power_up(100.0);
@@ -2202,6 +2209,29 @@ module rfd_tb;
     if (tiles_lost != lost)
       fail($sformatf("%0d tiles lost across a register reset", tiles_lost - lost));
     check_counters("resets in mid-traffic");
+
+    // Core reset a few cycles after a fabric reset ends. The headers taken
+    // in between are sent again behind the header held through the reset.
+    section("core reset just after a fabric reset");
+    for (int i = 16; i < 28; i++)
+      tile_work.push_back(workload + i);
+    wait_tiles_done(tiles_done + 1);
+    reset_begin(1'b0, 1'b1, 1'b0);
+    #(random_ns(RESET_MINIMUM_NS, RESET_MINIMUM_NS + 10.0));
+    reset_end(1'b0, 1'b1, 1'b0);
+    #(random_ns(5.0, 8.0));
+    reset_begin(1'b1, 1'b0, 1'b0);
+    #(RESET_MINIMUM_NS);
+    requeued = pending_requeue.size();
+    for (int entry = entry_first_open; entry < entry_count; entry++)
+      if (entry_state[entry] == ENTRY_OPEN)
+        requeued++;
+    if (!present_valid || !present_header || requeued == 0)
+      fail($sformatf("bench: the core reset ends with %0d tiles to send again and presented beat %b, header %b",
+                     requeued, present_valid, present_header));
+    reset_end(1'b1, 1'b0, 1'b0);
+    wait_drained();
+    check_counters("core reset just after a fabric reset");
 
     // Core reset after a header and 10 luma beats, the fabric not reset
     section("stale payload after a core reset");
