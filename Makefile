@@ -83,7 +83,7 @@ CTS_INPUTS       = $(COMMON_INPUTS) $(wildcard flow/$(LEVEL)/clock_tree.tcl) $(a
                    cts.tcl clock_input.tcl sram_clock.tcl)
 ROUTE_INPUTS     = $(COMMON_INPUTS) $(wildcard flow/$(LEVEL)/global_route.tcl) \
                    $(addprefix flow/common/,post_global_route.tcl clock_guides.tcl)
-FINAL_INPUTS     = $(COMMON_INPUTS) $(wildcard flow/$(LEVEL)/eco_pin_access.tcl) $(addprefix flow/common/, \
+FINAL_INPUTS     = $(COMMON_INPUTS) $(wildcard flow/$(LEVEL)/eco_pin_access.*) $(addprefix flow/common/, \
                    eco.tcl eco_timing.tcl repeaters.tcl clock_guides.tcl)
 VIEW_INPUTS      = $(COMMON_INPUTS) flow/common/views.tcl
 

@@ -3,13 +3,19 @@
 # Top ECO with cells moved aside for pin access
 # ============================================================================
 
-# In run 20 the top's ECO stopped three times on a pin without access point
-# (DRT-1231), the SI pin of fit_engine/divide_divisor[7][22] beside the new
-# buffers of the slew repair. Routing its net again does not help, since
-# the cells beside it block the pin. Here each route that stops on such pins
-# moves their cells to the nearest free sites of their rows, their nets lose
-# their wires, and the route runs again, at most three times. The common
-# ECO script then runs as it stands.
+# In run 20 the top's ECO stopped on pins without access point (DRT-1231),
+# the SI pin of fit_engine/divide_divisor[7][22] and the SE pin of
+# merge/lane_buffer[3].present.input_beat[38], beside the new buffers of the
+# slew repair. Routing their nets again does not help, since the cells
+# beside them block the pins, and a route started again after such a stop
+# kept about 1,800 violations that it could not repair.
+#
+# The cells listed in eco_pin_access.txt therefore move aside before the
+# ECO's legalization of its first round, so that the one detailed route
+# finds their pins free. A route that still stops on such a pin moves its
+# cell aside, legalizes it with every other cell locked, takes the wires off
+# the cell's nets and off every net that the stopped route drew, and runs
+# again, at most three times. The common ECO script then runs as it stands.
 
 # ----------------------------------------------------------------------------
 # Cells beside blocked pins
@@ -89,6 +95,7 @@ proc move_aside {inst} {
                 }
                 if {$free} {
                     lappend ::visited [list $inst $x] [list $inst $to]
+                    $inst setPlacementStatus PLACED
                     $inst setLocation $to $y
                     puts [format "eco: %s moved %.3f um along its row" [$inst getName] \
                         [expr {double($to - $x) / $scale}]]
@@ -101,14 +108,80 @@ proc move_aside {inst} {
 }
 
 # ----------------------------------------------------------------------------
+# Legalization of the first round
+# ----------------------------------------------------------------------------
+
+set listed_moved  0
+set listed_path   [file join [file dirname [info script]] eco_pin_access.txt]
+set first_round   [expr {![info exists ::env(ECO_SPEF)] || $::env(ECO_SPEF) eq ""}]
+
+rename detailed_placement detailed_placement_once
+
+proc detailed_placement {args} {
+    if {$::first_round && !$::listed_moved} {
+        set ::listed_moved 1
+        set block [ord::get_db_block]
+        set file  [open $::listed_path]
+        foreach line [split [read $file] \n] {
+            set name [string trim $line]
+            if {$name eq "" || [string index $name 0] eq "#"} {
+                continue
+            }
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                puts "eco: listed cell $name not found"
+                continue
+            }
+            move_aside $inst
+            $inst setPlacementStatus PLACED
+        }
+        close $file
+    }
+    detailed_placement_once {*}$args
+}
+
+# Moves the cells aside and legalizes them with every other cell locked
+proc legalize_aside {insts} {
+    set block  [ord::get_db_block]
+    set status [dict create]
+    foreach inst [$block getInsts] {
+        dict set status $inst [$inst getPlacementStatus]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    foreach inst $insts {
+        move_aside $inst
+        $inst setPlacementStatus PLACED
+    }
+    detailed_placement_once
+    dict for {inst placement} $status {
+        $inst setPlacementStatus $placement
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
+
+proc remove_wire {net} {
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
 
 rename detailed_route detailed_route_once
 
 proc detailed_route {args} {
+    set block    [ord::get_db_block]
     set log_path $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
     for {set attempt 1} {1} {incr attempt} {
+        set unrouted {}
+        foreach net [$block getNets] {
+            if {[$net getWire] eq "NULL"} {
+                lappend unrouted $net
+            }
+        }
         set read_from [file size $log_path]
         if {![catch {detailed_route_once {*}$args} message options]} {
             return
@@ -120,13 +193,13 @@ proc detailed_route {args} {
         if {$attempt == 3 || [llength $insts] == 0} {
             return -options $options $message
         }
+        legalize_aside $insts
+        foreach net $unrouted {
+            remove_wire $net
+        }
         foreach inst $insts {
-            move_aside $inst
             foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
-                }
+                remove_wire [$iterm getNet]
             }
         }
         puts "eco: route $attempt stopped on [llength $insts] cells without pin access, moved aside"
