@@ -156,7 +156,7 @@ On the development top, ``scan_in[6]`` to ``scan_in[15]`` begin their chains on 
 4. Clocks
 =========
 
-The three clocks are mutually asynchronous. Their ports are on the west edge at y = 107.9 um (core_clk), 122.3 um (fabric_clk) and 96.4 um (reg_clk), on M4. Each drives its own tree, whose trunks run on M6 and M7. The clocks are given in the following table with their latencies. The mean arrival is the latency to the block's own registers that the port budgets count from, and the range is the least and greatest latency in the timing view, which ends at the lanes' clock pins.
+The three clocks are mutually asynchronous. Their ports are on the west edge at y = 107.9 um (core_clk), 122.3 um (fabric_clk) and 96.4 um (reg_clk), on M4. Each drives its own tree, whose trunks run on M6 and M7. The clocks are given in the following table with their latencies. The mean arrival is the latency to the block's own registers that the port budgets count from, and the range is the least and greatest latency in a timing view written over the lanes' views, which ends at the lanes' clock pins (development). A view written flat counts to the lanes' registers, and on the databases of run 19 gives 472.1 to 701.4 ps for core_clk, 450.1 to 648.3 ps for fabric_clk and 76.2 to 106.5 ps for reg_clk at SS aged (scripts/view_figures.py).
 
 .. list-table::
    :header-rows: 1
@@ -381,7 +381,7 @@ The following items are open.
 
 - The block is not signed off. The top misses setup at ``scan_out[14]`` by 60.5 ps and at ``scan_out[6]`` by 54.8 ps at SS in the functional mode, where the interface leaves ``scan_out`` undefined. Each chain ends in an east lane, and the wire to the west edge crosses the die. In the shift mode the same outputs pass by 4.47 ns. The lane's constraints now give the scan outputs a tighter budget, on a lane not yet signed off under a top (run 19).
 - Clock trunk wire leaves M6 and M7 outside pin access in 28 of 242 trunk nets at the top, 13.3 um in all, and in 11 of 150 at the lane, 7.1 um (clock_layers_rfd_top.txt, clock_layers_rfd_lane.txt).
-- The Liberty at SS aged gives six scan-output arcs 10.1 to 11.5 ps earlier than flat timing, over the check's tolerance of 10 ps (liberty_check_ss_aged.txt is not written, and the check's log stays in the work folder). The FF view passes.
+- The Liberty at SS aged of release 1.0 gives six scan-output arcs 10.1 to 11.5 ps earlier than flat timing, over the check's tolerance of 10 ps then, since it was written over the lanes' views (liberty_check_ss_aged.txt was not written). Views written flat from the same databases pass at both corners (section 5.3), and no hand-off has yet been released with them.
 - Figures marked "development" were not measured again on the release build.
 - The views take an ideal transition at the clock ports (section 4).
 - In the top's GDS every shape of the library cells that the lane also uses stands twice, since the lane's GDS was merged with its own copies of those cells. The shapes are identical, and drc and lvs pass on the GDS.

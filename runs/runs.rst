@@ -664,6 +664,22 @@ Each run that decided something is listed in the following table. Timing is the 
      - 0
      - n/a
      - n/a
+   * - rfd_top on that lane, make signoff (e5bec04, build/flow/rfd_top)
+     - global and detailed route
+     - +10.3
+     - 0
+     - not read
+     - 0
+     - 0
+     - n/a
+   * - rfd_top, same, ECO after a pin-access stop (74b692b)
+     - ECO round 1
+     - not read
+     - not read
+     - not read
+     - n/a
+     - 1,823 left
+     - n/a
 
 The sign-off function and CI runs are given in the following table.
 
@@ -766,6 +782,14 @@ lane release               29e0e20         SIGNOFF PASS with the release bars (f
 top release                bedb976         SIGNOFF FAIL, 30 passed, slack alone fails on 2 scan outputs
 make handoff               29e0e20         every view written; Liberty passes at FF, fails at SS aged on 6 scan-output arcs
 CI at f8ea268              f8ea268         CI PASS in 20.6 min, clean clone, empty HOME (25.9 min at the lane change beside other runs)
+make signoff, lane         e5bec04         SIGNOFF PASS, 28 passed, recorded, setup +3.6 ps, hold +10.8 ps (run 20)
+make signoff, lane         74b692b         SIGNOFF PASS, 28 passed, the same recorded figures
+make signoff, lane checks  e5bec04         reset, scan shift 4 of 4, floorplan pass; clock layers fail, 12 of 150 nets
+lane release               4953837         SIGNOFF PASS with the release bars, 29 passed
+hv_handoff                 2a31204 (tree)  flat views on the databases of run 19: Liberty check passes at SS aged and FF, -3.2 ps worst
+hv_cases                   2a31204 (tree)  both bad views fail the Liberty check (4,368 and 4,319 arcs beyond)
+so_mut_top (clone)         e5bec04         bench and mutants pass, survivor 98 alone; probe bench finds no port difference
+so_fix_top, so_fix_lane    d95d920         bench, mutants, coverage pass at both levels with the requeue fix (clone)
 =========================  ==============  ==================================================
 
 The records are these.
@@ -789,3 +813,4 @@ The records are these.
 - runs/17_bench_worst_seed_and_fabric_reset.rst: the worst-compression seed, the luma refill, TILES_DONE after a fabric reset and the bench's time.
 - runs/18_closure_classes_and_stage_runner.rst: pins against straps, the lanes' entry latches, the tree's buffers, trunk guides beside straps, the lane's slew rounds and the stage stamps.
 - runs/19_make_signoff_and_release.rst: the first whole make signoff run, the east lanes' scan outputs, the release runs and the hand-off views.
+- runs/20_top_on_scan_output_budget.rst: make signoff with the lane's scan-output budget, flat hand-off views, the surviving top mutant and the bench's requeue fault.
