@@ -7,15 +7,14 @@
 # the SI pin of fit_engine/divide_divisor[7][22] and the SE pin of
 # merge/lane_buffer[3].present.input_beat[38], beside the new buffers of the
 # slew repair. Routing their nets again does not help, since the cells
-# beside them block the pins, and a route started again after such a stop
-# kept about 1,800 violations that it could not repair.
+# beside them block the pins. A route started again after such a stop kept
+# about 1,800 violations that it could not repair, even with the wires of
+# the stopped route taken off, so no route is started again here.
 #
-# The cells listed in eco_pin_access.txt therefore move aside before the
-# ECO's legalization of its first round, so that the one detailed route
-# finds their pins free. A route that still stops on such a pin moves its
-# cell aside, legalizes it with every other cell locked, takes the wires off
-# the cell's nets and off every net that the stopped route drew, and runs
-# again, at most three times. The common ECO script then runs as it stands.
+# The cells listed in eco_pin_access.txt move aside through the legalizer,
+# with every other cell locked, just before the first round's detailed
+# route, and their nets lose their wires. A route that still stops on such
+# a pin ends the ECO with the cells to add to the list.
 
 # ----------------------------------------------------------------------------
 # Cells beside blocked pins
@@ -108,37 +107,8 @@ proc move_aside {inst} {
 }
 
 # ----------------------------------------------------------------------------
-# Legalization of the first round
+# Detailed route
 # ----------------------------------------------------------------------------
-
-set listed_moved  0
-set listed_path   [file join [file dirname [info script]] eco_pin_access.txt]
-set first_round   [expr {![info exists ::env(ECO_SPEF)] || $::env(ECO_SPEF) eq ""}]
-
-rename detailed_placement detailed_placement_once
-
-proc detailed_placement {args} {
-    if {$::first_round && !$::listed_moved} {
-        set ::listed_moved 1
-        set block [ord::get_db_block]
-        set file  [open $::listed_path]
-        foreach line [split [read $file] \n] {
-            set name [string trim $line]
-            if {$name eq "" || [string index $name 0] eq "#"} {
-                continue
-            }
-            set inst [$block findInst $name]
-            if {$inst eq "NULL"} {
-                puts "eco: listed cell $name not found"
-                continue
-            }
-            move_aside $inst
-            $inst setPlacementStatus PLACED
-        }
-        close $file
-    }
-    detailed_placement_once {*}$args
-}
 
 # Moves the cells aside and legalizes them with every other cell locked
 proc legalize_aside {insts} {
@@ -154,56 +124,72 @@ proc legalize_aside {insts} {
         move_aside $inst
         $inst setPlacementStatus PLACED
     }
-    detailed_placement_once
+    detailed_placement
     dict for {inst placement} $status {
         $inst setPlacementStatus $placement
     }
 }
 
-# ----------------------------------------------------------------------------
-# Detailed route
-# ----------------------------------------------------------------------------
-
-proc remove_wire {net} {
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+proc listed_insts {} {
+    set block [ord::get_db_block]
+    set insts {}
+    set file  [open [file join $::flow_dir eco_pin_access.txt]]
+    foreach line [split [read $file] \n] {
+        set name [string trim $line]
+        if {$name eq "" || [string index $name 0] eq "#"} {
+            continue
+        }
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            puts "eco: listed cell $name not found"
+            continue
+        }
+        lappend insts $inst
     }
+    close $file
+    return $insts
 }
+
+set flow_dir    [file dirname [file normalize [info script]]]
+set first_round [expr {![info exists ::env(ECO_SPEF)] || $::env(ECO_SPEF) eq ""}]
+set routes      0
 
 rename detailed_route detailed_route_once
 
 proc detailed_route {args} {
-    set block    [ord::get_db_block]
-    set log_path $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
-    for {set attempt 1} {1} {incr attempt} {
-        set unrouted {}
-        foreach net [$block getNets] {
-            if {[$net getWire] eq "NULL"} {
-                lappend unrouted $net
-            }
-        }
-        set read_from [file size $log_path]
-        if {![catch {detailed_route_once {*}$args} message options]} {
-            return
-        }
-        set log [open $log_path]
-        seek $log $read_from
-        set insts [blocked_insts "[read $log]\n$message"]
-        close $log
-        if {$attempt == 3 || [llength $insts] == 0} {
-            return -options $options $message
-        }
+    incr ::routes
+    if {$::first_round && $::routes == 1} {
+        set insts [listed_insts]
         legalize_aside $insts
-        foreach net $unrouted {
-            remove_wire $net
-        }
         foreach inst $insts {
             foreach iterm [$inst getITerms] {
-                remove_wire [$iterm getNet]
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
             }
         }
-        puts "eco: route $attempt stopped on [llength $insts] cells without pin access, moved aside"
+        puts "eco: [llength $insts] listed cells moved aside before the route"
     }
+
+    set log_path $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+    set read_from [file size $log_path]
+    if {![catch {detailed_route_once {*}$args} message options]} {
+        return
+    }
+    set log [open $log_path]
+    seek $log $read_from
+    set text "[read $log]\n$message"
+    close $log
+    set insts [blocked_insts $text]
+    if {[llength $insts] == 0} {
+        return -options $options $message
+    }
+    puts "eco: route stopped on pins without access point, list in eco_pin_access.txt:"
+    foreach inst $insts {
+        puts "  [$inst getName]"
+    }
+    exit 1
 }
 
-source [file join [file dirname [info script]] .. common eco.tcl]
+source [file join $flow_dir .. common eco.tcl]
