@@ -9,7 +9,9 @@ Run 20: ``make signoff`` with the lane's scan-output budget
 
 - On commit e5bec04 from 18:57. The top's synthesis, floorplan, placement and tree were kept, and its route ran, the global route in 26 min and the detailed route in 1 h 45 min at 29.6 GB, from 28,379 violations after the first pass to none. The lane's sign-off and own checks ran beside it. The top's ECO stopped twice on pins without access point (section 3), and the run was stopped by hand in the third attempt at 22:05.
 - On commit 74b692b from 22:09, with the route kept. The ECO moved the two cells aside and routed again, and that route kept 1,823 violations to its last iteration. The ECO then failed its placement check, since the moved cells overlapped fillers, and the run was stopped at 23:30.
-- On commit f45e61b from 23:34, with the route kept. The lane's sign-off and own checks ran a third time beside the top's final stage, now with the bench of section 8. The top's final stage was still running when this record was written.
+- On commit f45e61b from 23:34, with the route kept. The lane's sign-off and own checks ran a third time beside the top's final stage, now with the bench of section 8, and passed again. The ECO's first route stopped on one of the two pins, and the route started again held 1,865 violations from its first tenth, so the run was stopped by hand at 00:20.
+
+``make top NUM_CORES=8``, which builds the same stages as ``make signoff``, then ran on commit 263768e from 00:24 with the route kept, to try the third form of the fix (section 3). Both listed cells moved one site before the route, which had no violation at its first tenth. The run was still going when this record was last written, and its final stage is kept by its stamp only if it ends.
 
 The target now runs the lane's sign-off and own checks on four side cores while the top is built, since they read only the lane's finished results. Those processes carry an OOM score of 1000, so that the top's detailed route keeps its memory if the host runs short. The top's sign-off follows, because its levels check reads the lane's report, and the top's own checks run beside it. The sequence of run 19 took 6 h 32 min. A start on commit e5bec04 before the first of the three was stopped by hand in the top's global route after 4 min, to bring in that change.
 
@@ -18,7 +20,7 @@ The lane's release run (``signoff run --release``) ran on commit 4953837, which 
 2. Sign-off of the lane
 =======================
 
-The lane passed every check in each ``make signoff`` run (SIGNOFF PASS, 28 passed) and in its release run. Setup is +3.6 ps at SS and hold +10.8 ps at FF, against +0.7 ps and +7.6 ps in run 19. The slew reaches 70.1 ps at SS, the clock slew 25.4 ps and the port skew 14.4 ps, and the drop is 0.32% (an estimate). The sdc and slack checks hold the scan outputs' new output budget of at least 0.660 ns. The recorded figures of the first two runs are the same. The bench's twelve runs took 36.9 s together beside the top's ECO.
+The lane passed every check in each ``make signoff`` run (SIGNOFF PASS, 28 passed) and in its release run. Setup is +3.6 ps at SS and hold +10.8 ps at FF, against +0.7 ps and +7.6 ps in run 19. The slew reaches 70.1 ps at SS, the clock slew 25.4 ps and the port skew 14.4 ps, and the drop is 0.32% (an estimate). The sdc and slack checks hold the scan outputs' new output budget of at least 0.660 ns. The recorded figures of the three runs are the same, the third with the fixed bench. The bench's twelve runs took 36.9 s together beside the top's ECO.
 
 3. The top's ECO and pin access
 ===============================
@@ -27,7 +29,9 @@ The first ECO round repaired 289 slew misses on the estimate with 460 buffers in
 
 The first fix (commit 74b692b) wrapped the detailed route of the top's ECO in flow/rfd_top/eco_pin_access.tcl. When a route stopped on such pins, it moved each pin's cell one site along its row, took the wires off the cell's nets and routed again. The second route had no pin-access stop, but it began with 4,347 violations against 2,483 in the ECO of run 19, and held 1,823 from its 27th iteration to its 64th, most of them shorts and end-of-line spacing on M2 and M3 among the ECO's new nets. The stopped route had left the wires that it drew, so the second route started from a half-routed block. The cells had also been moved outside the placer, whose filler placement then overlapped them, and the placement check stopped the ECO.
 
-The second fix (commit f45e61b) moves the two cells, listed in flow/rfd_top/eco_pin_access.txt, before the first round's legalization, so that one detailed route finds their pins free and no route has to start again. The legalizer places them with the other new and moved cells, and their nets lose their wires as those cells' do. A route that still stops on such a pin now moves its cell through the legalizer with every other cell locked, and takes the wires off every net that the stopped route drew before it routes again. On the route's database the listed cells moved one site each, and filler placement and the placement check then passed. The lane's ECO is unchanged, so that its stamps hold, and its route of run 19 had no such stop.
+The second fix (commit f45e61b) moved the two cells, listed in flow/rfd_top/eco_pin_access.txt, before the first round's legalization, so that one detailed route would find their pins free. Before legalization the slew repair's new buffers still stand where they were inserted, and the merge flop found no free place within 20 cell widths of its row, so it stayed. The route stopped on its SE pin. The fallback moved it through the legalizer and took the wires off every net that had none before the route, and the route that followed held 1,865 violations from its first tenth. The stopped route had therefore also left wires on nets that it had not been asked to route, and a route started again after such a stop cannot be trusted.
+
+The third fix (commit 263768e) moves the listed cells through the legalizer, with every other cell locked, just before the first round's one detailed route, when the placement is legal, and takes the wires off their nets. A route that still stops on a pin without access point ends the ECO and names the cells to add to the list, and no route is started again. On the route's database both listed cells moved one site, and filler placement and the placement check then passed. The lane's ECO is unchanged, so that its stamps hold, and its route of run 19 had no such stop.
 
 4. Sign-off of the top
 ======================
@@ -105,7 +109,10 @@ The tool's lines are given below::
     [INFO DRT-0199]   Number of violations = 4347.                             (route after the stop)
     [INFO DRT-0199]   Number of violations = 1823.                             (iterations 27 to 64)
     [WARNING DPL-0005] Overlap check failed (2).
-    [ERROR DPL-0033] detailed placement checks failed.
+    [ERROR DPL-0033] detailed placement checks failed.                     (second run)
+    eco: no free sites beside merge/lane_buffer\[3\].present.input_beat\[38\]$_DFF_P_, which stays   (third run)
+    [ERROR DRT-1231] Pin merge/lane_buffer\[3\].present.input_beat\[38\]$_DFF_P_/SE does not have access point
+        Completing 10% with 1865 violations.                               (route after the stop)
     SIGNOFF PASS rfd_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, record
     SIGNOFF PASS rfd_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, goals   (lane release)
     FAIL  clock-layers   12 of 150 trunk nets leave M6 and M7 beyond pin access, 0 clock nets unrouted
