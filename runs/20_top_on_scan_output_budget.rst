@@ -59,7 +59,9 @@ Control mutant 98 holds ``!core_active_synced`` at 1 in the fabric side's clear 
 
 What hides the mutant is not the order in which the sides stop. Everything that the early clear changes leaves the fabric side one fabric cycle after ``fabric_active`` falls, and crosses synchronizers as deep as the one that carries ``fabric_active`` to the core. Every use of it on the core side is gated by the core's ``run``, which holds ``fabric_active_synced``, and ``cmp_ready`` and ``cmp_space`` are held low by ``run`` on the fabric side in both versions. The wait for the core side is therefore redundant at any clock ratio, and the mutant is taken as equivalent by that reasoning. The sign-off's proof of equivalence did not decide it within its minute, so it stays a survivor, 19 of 20 control mutants against the bar of 14. No bench run was added, since the bench has the twelve runs that sign-off allows.
 
-The same probe hung twice in seven runs of the real RTL at the specification's clocks, after a fabric reset that a core reset followed 3.8 to 9.8 ns after its release. STATUS then read busy and TILES_DONE 0, with one or two tiles outstanding. 8. The bench's requeue fault
+The same probe hung twice in seven runs of the real RTL at the specification's clocks, after a fabric reset that a core reset followed 3.8 to 9.8 ns after its release. STATUS then read busy and TILES_DONE 0, with one or two tiles outstanding.
+
+8. The bench's requeue fault
 ============================
 
 The fault was the bench's. The fabric model presents the header of the first tile in its list and holds it until it is taken, as the interface requires. A core reset alone leaves that header presented, and at its end the model put the tiles lost in the reset in front of the list. When the held header was then taken, the model booked it against the first tile of the list, sent that tile's payload under the other slot, and the block dropped the payload as protocol errors. The held header's slot stayed open in the block and in the model, so the model never presented another header and the watchdog ended the run. STATUS and TILES_DONE read as the specification gives for one outstanding header after a core reset. The project's own bench has the same fault, and ``+test=resets_mid +seed=6`` hangs in its section of core resets in handshake phases. The default seed passes, so sign-off did not see it.
