@@ -790,6 +790,8 @@ hv_handoff                 2a31204 (tree)  flat views on the databases of run 19
 hv_cases                   2a31204 (tree)  both bad views fail the Liberty check (4,368 and 4,319 arcs beyond)
 so_mut_top (clone)         e5bec04         bench and mutants pass, survivor 98 alone; probe bench finds no port difference
 so_fix_top, so_fix_lane    d95d920         bench, mutants, coverage pass at both levels with the requeue fix (clone)
+make signoff, lane         f45e61b         SIGNOFF PASS, 28 passed, the same recorded figures with the fixed bench
+CI at 263768e              263768e         CI PASS in 31.9 min beside the top's ECO, clean clone, empty HOME
 =========================  ==============  ==================================================
 
 The records are these.
