@@ -11,7 +11,7 @@ Run 20: ``make signoff`` with the lane's scan-output budget
 - On commit 74b692b from 22:09, with the route kept. The ECO moved the two cells aside and routed again, and that route kept 1,823 violations to its last iteration. The ECO then failed its placement check, since the moved cells overlapped fillers, and the run was stopped at 23:30.
 - On commit f45e61b from 23:34, with the route kept. The lane's sign-off and own checks ran a third time beside the top's final stage, now with the bench of section 8, and passed again. The ECO's first route stopped on one of the two pins, and the route started again held 1,865 violations from its first tenth, so the run was stopped by hand at 00:20.
 
-``make top NUM_CORES=8``, which builds the same stages as ``make signoff``, then ran on commit 263768e from 00:24 with the route kept, to try the third form of the fix (section 3). Both listed cells moved one site before the route, which had no violation at its first tenth. The run was still going when this record was last written, and its final stage is kept by its stamp only if it ends.
+``make top NUM_CORES=8``, which builds the same stages as ``make signoff``, then ran on commit 263768e from 00:24 with the route kept, to try the third form of the fix (section 3). Both listed cells moved one site before the route, which had no pin-access stop. It read 2,523 violations after its first pass and 288 after its second, against 2,483 and 278 in the ECO of run 19, which then reached none. The run was stopped by hand at the end of the session at 01:40, in the second iteration of that route, so the top's final stage is not kept and runs again in the next ``make signoff``.
 
 The target now runs the lane's sign-off and own checks on four side cores while the top is built, since they read only the lane's finished results. Those processes carry an OOM score of 1000, so that the top's detailed route keeps its memory if the host runs short. The top's sign-off follows, because its levels check reads the lane's report, and the top's own checks run beside it. The sequence of run 19 took 6 h 32 min. A start on commit e5bec04 before the first of the three was stopped by hand in the top's global route after 4 min, to bring in that change.
 
@@ -86,7 +86,8 @@ Lane trunk nets below M6          11 of 150, 7.1 um           12 of 150, 11.4 um
 Top setup after global route      -27.4 ps                    +10.3 ps
 Top detailed route                0 violations, 1 h 53 min    0 violations, 1 h 45 min
 Top ECO                           ended, 0 violations         stopped on 2 pins without
-                                                              access, fixed, not ended
+                                                              access; with the third fix
+                                                              2,523 then 288, not ended
 Hand-off Liberty at SS aged       6 arcs over, 11.5 ps        pass, 3.2 ps (same
                                                               databases, flat views)
 Hand-off Liberty insertion        not compared                12 arcs, 0.00 ps at SS
@@ -115,6 +116,9 @@ The tool's lines are given below::
     eco: no free sites beside merge/lane_buffer\[3\].present.input_beat\[38\]$_DFF_P_, which stays   (third run)
     [ERROR DRT-1231] Pin merge/lane_buffer\[3\].present.input_beat\[38\]$_DFF_P_/SE does not have access point
         Completing 10% with 1865 violations.                               (route after the stop)
+    eco: 2 listed cells moved aside before the route                     (fourth run)
+    [INFO DRT-0199]   Number of violations = 2523.
+    [INFO DRT-0199]   Number of violations = 288.
     SIGNOFF PASS rfd_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, record
     SIGNOFF PASS rfd_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, goals   (lane release)
     FAIL  clock-layers   12 of 150 trunk nets leave M6 and M7 beyond pin access, 0 clock nets unrouted
