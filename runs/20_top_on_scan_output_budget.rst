@@ -11,7 +11,7 @@ Run 20: ``make signoff`` with the lane's scan-output budget
 - On commit 74b692b from 22:09, with the route kept. The ECO moved the two cells aside and routed again, and that route kept 1,823 violations to its last iteration. The ECO then failed its placement check, since the moved cells overlapped fillers, and the run was stopped at 23:30.
 - On commit f45e61b from 23:34, with the route kept. The lane's sign-off and own checks ran a third time beside the top's final stage, now with the bench of section 8, and passed again. The ECO's first route stopped on one of the two pins, and the route started again held 1,865 violations from its first tenth, so the run was stopped by hand at 00:20.
 
-``make top NUM_CORES=8``, which builds the same stages as ``make signoff``, then ran on commit 263768e from 00:24 with the route kept, to try the third form of the fix (section 3). Both listed cells moved one site before the route, which had no pin-access stop. It read 2,523 violations after its first pass and 288 after its second, against 2,483 and 278 in the ECO of run 19, which then reached none. The run was stopped by hand at the end of the session at 01:40, in the second iteration of that route, so the top's final stage is not kept and runs again in the next ``make signoff``.
+``make top NUM_CORES=8``, which builds the same stages as ``make signoff``, then ran on commit 263768e from 00:24 with the route kept, to try the third form of the fix (section 3). Both listed cells moved one site before the route, which had no pin-access stop. It read 2,523 violations after its first pass and 288 after its second, against 2,483 and 278 in the ECO of run 19, which then reached none. The run was stopped by hand at the end of the session at 01:30, in its third pass of that route, so the top's final stage is not kept and runs again in the next ``make signoff``.
 
 The target now runs the lane's sign-off and own checks on four side cores while the top is built, since they read only the lane's finished results. Those processes carry an OOM score of 1000, so that the top's detailed route keeps its memory if the host runs short. The top's sign-off follows, because its levels check reads the lane's report, and the top's own checks run beside it. The sequence of run 19 took 6 h 32 min. A start on commit e5bec04 before the first of the three was stopped by hand in the top's global route after 4 min, to bring in that change.
 
