@@ -151,8 +151,8 @@ views:
 # Slew and clock-layer repair on 5_route.odb, which it rewrites, the final
 # report, a second slew repair on its extraction, the final report, then
 # setup and slew repair by cell swap on the new extraction, and the final
-# report and GDS
-# The top wraps the common ECO script with its pin-access moves
+# report and GDS. The top wraps the common ECO script with its pin-access
+# moves.
 ECO_SCRIPT = $(CURDIR)/$(or $(wildcard flow/$(LEVEL)/eco_pin_access.tcl),flow/common/eco.tcl)
 
 .PHONY: eco

@@ -35,9 +35,8 @@ proc blocked_insts {text} {
 }
 
 # The nearest place on the cell's own row, at least one site from where it
-# stands or has stood, that overlaps no other cell, with a site left free
-# on each side where one is found
-set visited {}
+# stands, that overlaps no other cell, with a site left free on each side
+# where one is found
 proc move_aside {inst} {
     set block [ord::get_db_block]
     set scale [$block getDbUnitsPerMicron]
@@ -82,7 +81,7 @@ proc move_aside {inst} {
     foreach margin [list $site 0] {
         for {set step 1} {$step * $site <= $reach} {incr step} {
             foreach to [list [expr {$x + $step * $site}] [expr {$x - $step * $site}]] {
-                if {$to < $start || $to + $width > $end || [list $inst $to] in $::visited} {
+                if {$to < $start || $to + $width > $end} {
                     continue
                 }
                 set free 1
@@ -93,7 +92,6 @@ proc move_aside {inst} {
                     }
                 }
                 if {$free} {
-                    lappend ::visited [list $inst $x] [list $inst $to]
                     $inst setPlacementStatus PLACED
                     $inst setLocation $to $y
                     puts [format "eco: %s moved %.3f um along its row" [$inst getName] \
@@ -163,10 +161,7 @@ proc detailed_route {args} {
         legalize_aside $insts
         foreach inst $insts {
             foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
-                }
+                destroy_wire [$iterm getNet]
             }
         }
         puts "eco: [llength $insts] listed cells moved aside before the route"
