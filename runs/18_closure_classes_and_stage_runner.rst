@@ -5,9 +5,9 @@ Run 18: the closure's violation classes, and builds by stage stamp
 1. Runs
 =======
 
-The lane was built from synthesis by ``make lane NUM_CORES=8`` through flow/stage.sh, on the RTL of commit caf9905 (build/flow_lt/rfd_lane, moved there after the run). Its stages took the flow files as they stood when each stage began, so its placement used the pin and latch rules of commit 144069c, its route the clock guides of commit 9ec622c, and its final stage the ECO of commit a68f84d. The whole chain took 3 h 28 min. Sign-off's routing, electrical, slack and clocks checks ran on it with the lane's own settings (so_lt). The ECO's new steps were tried first on a copy of the lane of run 16 (build/lead/l14eco, so_l14eco).
+The lane was built from synthesis by ``make lane NUM_CORES=8`` through flow/stage.sh, on the RTL of commit caf9905 (build/flow_lt/rfd_lane, moved there after the run). Its stages took the flow files as they stood when each stage began, so its placement used the pin and latch rules of commit 144069c, its route the clock guides of commit 9ec622c, and its final stage the ECO of commit a68f84d. The whole chain took 3 h 28 min. Sign-off's routing, electrical, slack and clocks checks ran on it with the lane's own settings (so_lt). The ECO's new steps were tried first on a copy of the lane of run 16 (a scratch folder under build/, so_l14eco).
 
-The top was built from synthesis with the top flow of commit 98b6a1a on the views of the lane of run 16 (build/flow_ti/rfd_top, six threads). Three starts stopped in placement, on a variable that the stage cannot read, on a bracket, and on the south edge's slot count (section 2), and a fourth in detailed placement on two overlapping latches (section 3). Five variants of the clock tree were built on that top's placement, each timed on the placement estimate at SS (build/lead/ctsx). The trunk wires below M6 of the routed top and lane of run 16 were listed segment by segment with what lies above them. The size check ran on the top of run 16 (so_size).
+The top was built from synthesis with the top flow of commit 98b6a1a on the views of the lane of run 16 (build/flow_ti/rfd_top, six threads). Three starts stopped in placement, on a variable that the stage cannot read, on a bracket, and on the south edge's slot count (section 2), and a fourth in detailed placement on two overlapping latches (section 3). Five variants of the clock tree were built on that top's placement, each timed on the placement estimate at SS (a scratch folder under build/). The trunk wires below M6 of the routed top and lane of run 16 were listed segment by segment with what lies above them. The size check ran on the top of run 16 (so_size).
 
 The top of build/flow_ti then routed in 2 h 07 min on six threads, from 27,553 violations after the first pass to none, and went through the flow's final report and GDS without its ECO. Sign-off's routing, electrical and clocks checks ran on it with the lane of run 16 (so_ti).
 
