@@ -680,6 +680,22 @@ Each run that decided something is listed in the following table. Timing is the 
      - n/a
      - 1,823 left
      - n/a
+   * - rfd_top, same, cells moved before legalization (f45e61b)
+     - ECO round 1, stopped by hand
+     - not read
+     - not read
+     - not read
+     - n/a
+     - 1,865 from the first tenth
+     - n/a
+   * - rfd_top, same, cells moved just before the route (263768e, make top)
+     - ECO round 1, stopped by hand
+     - not read
+     - not read
+     - not read
+     - n/a
+     - 2,523, then 288
+     - n/a
 
 The sign-off function and CI runs are given in the following table.
 
