@@ -38,15 +38,16 @@ set_clock_uncertainty -hold  10 [all_clocks]
 if {$mode eq "func" && !$flow} {
     # Scan enable is held low in functional operation
     set_case_analysis 0 [get_ports scan_en]
-} elseif {$mode eq "shift"} {
-    # Scan enable is held high while the chains shift
-    set_case_analysis 1 [get_ports scan_en]
-} else {
+} elseif {$flow} {
     # The flow leaves scan_en free, so that the shift paths get their hold
-    # repair. Its setup is judged in shift mode only, at the tester clock,
-    # because the enable never changes in functional operation.
+    # repair. Its setup is timed in shift mode, at the tester clock, because
+    # the enable never changes in functional operation.
     set_false_path -setup -from [get_ports scan_en]
 }
+
+# Shift mode leaves scan_en free, so that its tree into every scan enable
+# pin is timed against its budget at the tester clock. The functional paths
+# are then timed at that clock as well.
 
 # ----------------------------------------------------------------------------
 # Drivers and loads

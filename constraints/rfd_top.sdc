@@ -56,15 +56,16 @@ if {$mode eq "func" && !$flow} {
         # bound of their crossing.
         set_false_path -setup -from [get_clocks core_clk] -through $lockups -through [get_pins lane_slot*/scan_in*]
     }
-} elseif {$mode eq "shift"} {
-    # Scan enable is held high while the chains shift
-    set_case_analysis 1 [get_ports scan_en]
-} else {
+} elseif {$flow} {
     # The flow leaves scan_en free, so that the shift paths get their hold
-    # repair. Its setup is judged in shift mode only, at the tester clock,
-    # because the enable never changes in functional operation.
+    # repair. Its setup is timed in shift mode, at the tester clock, because
+    # the enable never changes in functional operation.
     set_false_path -setup -from [get_ports scan_en]
 }
+
+# Shift mode leaves scan_en free, so that its tree into every scan enable
+# pin is timed against its budget at the tester clock. The functional paths
+# are then timed at that clock as well.
 
 # ----------------------------------------------------------------------------
 # Drivers and loads
@@ -154,10 +155,12 @@ if {$mode eq "func"} {
     set_port_budget fabric_clk 550  $display_in    {}
     set_port_budget fabric_clk 500  {}             $display_out
     set_port_budget reg_clk    2000 $register_in   $register_out
+    # Sign-off holds scan_en low in this mode, so its budget here serves
+    # the flow's hold repair alone
     set_port_budget core_clk   [expr {0.5 * $core_period}] [get_ports scan_en] $scan_out
 
-    # Three chains begin on a fabric_clk flop, so each scan input is budgeted
-    # on the clock of the flop that it feeds
+    # A chain may begin on a flop of any clock, so each scan input is
+    # budgeted on the clock of the flop that it feeds
     set periods [dict create core_clk $core_period fabric_clk $fabric_period reg_clk $reg_period]
     foreach port [get_ports {scan_in[*]}] {
         set clock [scan_chain_clock $port]
