@@ -90,7 +90,7 @@ The south and north pins lie within x = 113.9 to 186.1 um, over the central colu
 3.3 Interfaces
 --------------
 
-The interfaces are given in the following table with their pins, their clock and their budget outside the block. Each budget counts from the mean clock arrival at the block's registers of that clock, so the chip's tree must deliver the block's clock ahead of its own registers by that arrival (section 4). Reset inputs carry a bound of 943 ps from the port instead of a budget, and no hold check. In the shift mode every budget is 5 ns against the 10 ns tester clock.
+The interfaces are given in the following table with their pins, their clock and their budget outside the block. Each budget counts from the mean clock arrival at the block's registers of that clock, so the chip's tree must deliver the block's clock ahead of its own registers by that arrival (section 4). Reset inputs carry a bound of 943 ps from the port instead of a budget, and no hold check. In the shift mode every budget is 5 ns against the 10 ns tester clock. ``scan_en`` is held low in the functional mode, so it is timed in the shift mode alone, into every scan enable pin of both levels and the lanes' clock gates.
 
 .. list-table::
    :header-rows: 1
@@ -132,11 +132,17 @@ The interfaces are given in the following table with their pins, their clock and
      - reg_clk
      - 2.0 ns
      - 2.0 ns
-   * - ``scan_en``, ``scan_out``
+   * - ``scan_en``
      - west
-     - 17 (17/0/0/0)
+     - 1 (1/0/0/0)
      - core_clk
-     - 471.5 ps
+     - 5 ns, shift mode only
+     -
+   * - ``scan_out``
+     - west
+     - 16 (16/0/0/0)
+     - core_clk
+     -
      - 471.5 ps
    * - ``scan_in``
      - west

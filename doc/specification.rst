@@ -44,7 +44,7 @@ Each clock has its own active-low reset input. Every flop resets synchronously, 
 3.3 Modes
 ---------
 
-The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1, the three resets are held high and the three clocks run at 100 MHz from one tester clock, so they are timed as one synchronous group. Every scan flop then loads its scan input, so hold is not checked at the D inputs of the flops that capture a crossing. The chains' links between clocks pass through lockup latches and are timed. In ``func``, ``scan_en`` is 0, so no scan flop loads its scan input. The half-cycle paths from the top's lockup latches into the lanes' scan inputs then carry a setup false path, since only shift uses them. scripts/check_scan_paths.tcl shows on each routed level that every scan enable follows ``scan_en`` through buffers alone and that the latches and the lanes' scan inputs reach only scan inputs and scan outputs.
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1, the three resets are held high and the three clocks run at 100 MHz from one tester clock, so they are timed as one synchronous group. The timing leaves ``scan_en`` free in this mode, so that its tree into every scan enable is timed against its budget, and the functional paths are timed at the tester clock as well. While ``scan_en`` is high every scan flop loads its scan input, so hold is not checked at the D inputs of the flops that capture a crossing. The chains' links between clocks pass through lockup latches and are timed. In ``func``, ``scan_en`` is 0, so no scan flop loads its scan input. The half-cycle paths from the top's lockup latches into the lanes' scan inputs then carry a setup false path, since only shift uses them. scripts/check_scan_paths.tcl shows on each routed level that every scan enable follows ``scan_en`` through buffers alone and that the latches and the lanes' scan inputs reach only scan inputs and scan outputs.
 
 4. Data flow
 ============
