@@ -49,7 +49,7 @@ Each clock has an active-low reset (``core_rst_n``, ``fabric_rst_n``, ``reg_rst_
      - register handshake on both clocks
      - ``reg_ack`` low
 
-A core or fabric reset loses every tile in flight. The header-valid state of every slot is cleared, so the fabric must send a new header for each tile after either reset. Payload for a slot without a valid header is dropped (section 4.5). The pass-through stage has no reset, so no reset disturbs the display bus.
+A core or fabric reset loses every tile in flight. The header-valid state of every slot is cleared, so the fabric must send a new header for each tile after either reset. Payload for a slot without a valid header is dropped (section 4.5). Errors of beats that the intake still holds when a core or fabric reset takes hold are not counted. The pass-through stage has no reset, so no reset disturbs the display bus.
 
 The configuration registers are cleared by ``core_rst_n`` alone. A register access that is pending on reg_clk when ``core_rst_n`` is asserted is carried out once, after the reset ends. An access whose four-phase handshake has not finished, with ``reg_ack`` not yet low again, when the core reset arrives is carried out again after the reset, and only then acknowledged. Software therefore never sees a write acknowledged whose value the reset erased. A core reset after the handshake has finished clears the register as usual.
 
@@ -140,9 +140,11 @@ The fabric may interleave payload beats of different substreams at any beat. The
 4.4 Lane assignment
 -------------------
 
-Each accepted header is assigned to the next enabled lane in round-robin order of header arrival (lane 0, 1, 2, 3, then 0 again, skipping disabled lanes). After reset and after every change of the enabled set, the next header goes to the lowest enabled lane. A header that is dropped (section 4.5) is assigned no lane.
+Each accepted header is assigned to the next enabled lane in round-robin order of header arrival (lane 0, 1, 2, 3, then 0 again, skipping disabled lanes). After a core or fabric reset and after every change of the enabled set, the next header goes to the lowest enabled lane. A header that is dropped (section 4.5) is assigned no lane.
 
-A write to ``LANE_ENABLE`` is held pending (``STATUS.enable_pending`` = 1) until no tile is outstanding, and it then takes effect. A tile is outstanding from its accepted header until its last output beat, luma or chroma, has left the pixel output. The change is applied on the fabric side of the intake, from the fabric side's own count of outstanding tiles, so a header accepted in the same cycles is counted. A write of zero is ignored. Bits above ``LANES`` are ignored.
+A write to ``LANE_ENABLE`` is held pending (``STATUS.enable_pending`` = 1) until no tile is outstanding, and it then takes effect. A tile is outstanding from its accepted header until its last output beat, luma or chroma, has left the pixel output. The change is applied on the fabric side of the intake, from the fabric side's own count of outstanding tiles, so a header accepted in the same cycles is counted. A write of zero is ignored and leaves ``LANE_ENABLE`` unchanged. Bits of absent lanes are ignored and read zero, and a write that enables no present lane is ignored.
+
+While a change is pending, a header accepted around the time that the last outstanding tile leaves the pixel output goes either to the next lane of the old set or to the lowest lane of the new one, and no port shows which. A fabric that needs each tile's lane, to pick its ``cmp_space`` bit or to keep each lane FIFO's substreams in header order, must therefore send no header while a change is pending. It learns this from software, which sees ``STATUS.enable_pending``.
 
 4.5 Length enforcement and errors
 ---------------------------------
@@ -168,9 +170,9 @@ A tile whose codes read past the end of its substream decodes the missing bits a
 
 Each lane has a luma FIFO of 40 beats and a chroma FIFO of 24 beats. ``cmp_space[2L]`` belongs to lane L's luma FIFO and ``cmp_space[2L+1]`` to its chroma FIFO. Bits of absent lanes are low.
 
-``cmp_space[i]`` is a registered output. It is high after a rising edge only if FIFO i has room for nine more beats than have been accepted for it before that edge, and at most two substreams of it are ended but not yet fully decoded. A fabric that follows the flag must obey one rule: a payload beat for FIFO i may be sent in a cycle only if ``cmp_space[i]`` was high at one of the three rising edges before it. Under this rule no beat ever waits at ``cmp_ready`` for a full FIFO, whatever the order of substreams. The rule allows the fabric to register the flag and its valid.
+``cmp_space[i]`` is a registered output. It is high after a rising edge only if FIFO i has room for nine more beats than have been accepted for it before that edge, and at most two substreams of it are ended but not yet fully decoded. A fabric that follows the flag must obey one rule: a payload beat for FIFO i may be sent in a cycle only if ``cmp_space[i]`` was high at one of the three rising edges before it. Under this rule no beat ever waits at ``cmp_ready`` for a full FIFO, whatever the order of substreams. The rule allows the fabric to register the flag and its valid. The fabric knows each tile's lane from the round robin of section 4.4, which also gives what it must do while a lane-enable change is pending.
 
-A fabric that ignores ``cmp_space`` is held by ``cmp_ready`` instead, and is decoded correctly as long as it sends each lane's tiles in header order with each tile's luma before its chroma. Other orders can fill a FIFO with beats that the lane cannot take before it has the chroma behind them, which stops the input.
+A fabric that ignores ``cmp_space`` is held by ``cmp_ready`` instead, and is decoded correctly as long as it sends each lane's tiles in header order, each tile's luma substream and then its chroma substream before the next tile of that lane. Other orders can fill a FIFO with beats that the lane cannot take before it has the chroma behind them, which stops the input.
 
 5. Decoding
 ===========
@@ -271,7 +273,7 @@ The registers are listed in the following table. Addresses are byte addresses of
 Address  Name             Type  Reset            Contents
 =======  ===============  ====  ===============  =========================================================
 0x000    ID               RO    0x52464401       block identifier and version
-0x004    LANE_ENABLE      RW    all lanes        [3:0] requested lane enables, reads the last value written
+0x004    LANE_ENABLE      RW    all lanes        [3:0] requested lane enables, reads the last value taken
 0x008    STATUS           RO    see below        [0] enable_pending, [7:4] active enables, [8] busy
 0x00C    FORMAT           RO    0x040A2040       [7:0] luma tile width 64, [15:8] height 32,
                                                  [23:16] sample depth 10, [31:24] ``LANES``
@@ -293,7 +295,7 @@ Case                                            Outcome
 LANE_ENABLE written while a change is pending   the newer value replaces the pending one
 error in the cycle of a counter clear           the counter reads 1 afterwards
 core reset during any phase of an access        the access is carried out after the reset
-register reset during an access                 the access is abandoned, no register changes
+register reset during an access                 ``reg_ack`` is not given, a write may or may not have been carried out, and the reset itself changes no register
 ==============================================  =====================================================
 
 8. Scan
