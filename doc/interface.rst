@@ -51,7 +51,7 @@ Each clock has an active-low reset (``core_rst_n``, ``fabric_rst_n``, ``reg_rst_
 
 A core or fabric reset loses every tile in flight. The header-valid state of every slot is cleared, so the fabric must send a new header for each tile after either reset. Payload for a slot without a valid header is dropped (section 4.5). Errors of beats that the intake still holds when a core or fabric reset takes hold are not counted. The pass-through stage has no reset, so no reset disturbs the display bus.
 
-The configuration registers are cleared by ``core_rst_n`` alone. A register access that is pending on reg_clk when ``core_rst_n`` is asserted is carried out once, after the reset ends. An access whose four-phase handshake has not finished, with ``reg_ack`` not yet low again, when the core reset arrives is carried out again after the reset, and only then acknowledged. Software therefore never sees a write acknowledged whose value the reset erased. A core reset after the handshake has finished clears the register as usual.
+The configuration registers are cleared by ``core_rst_n`` alone. The register side takes a core reset from a three-flop synchronizer on reg_clk. Edge 1 below is the first rising edge of reg_clk at which its first stage holds the reset, which is the first edge after ``core_rst_n`` falls, or the next one when the fall meets an edge. The register side acts on the reset at edge 4, and an access that has not been acknowledged by then is met by it. ``reg_ack`` stays low from edge 4, and such an access is carried out once after the reset ends and only then acknowledged. An access acknowledged at edge 3 or earlier was carried out before the reset, so a read returns the state from before the reset. If its ``reg_ack`` falls at edge 1 or later, the access is carried out once more after the reset without a second acknowledge, so a write keeps its value. A handshake whose ``reg_ack`` falls before edge 1 is finished before the reset, which clears the register as usual.
 
 ``TILES_DONE`` counts every tile delivered at the pixel output. A tile is delivered when the last of its luma and chroma beats is taken. The count is cleared by ``core_rst_n`` alone. A fabric reset alone leaves it at its count, and it counts on from there as the tiles sent again are delivered. A tile whose last beat is taken as a fabric reset takes hold, at the fourth rising edge of core_clk after ``fabric_rst_n`` falls (the fifth when the first synchronizer stage misses the change), is delivered and counted. That edge is the last at which ``pix_valid`` can be high. A tile lost to a reset is never counted. After a fabric reset alone, ``TILES_DONE`` therefore reads the number of tiles delivered since the last core reset.
 
@@ -149,7 +149,7 @@ While a change is pending, a header accepted around the time that the last outst
 4.5 Length enforcement and errors
 ---------------------------------
 
-Every substream is made exactly as long as its header states. The cases that break the rules are listed in the following table. A length error is counted once for each substream, however many beats it adds or lacks. A protocol error is counted once for each dropped beat or header. A dropped payload beat has no other effect, even when it carries ``cmp_last``. Dropped beats count as read for ``cmp_space``.
+Every substream is made exactly as long as its header states. The cases that break the rules are listed in the following table. A length error is counted once for each substream, however many beats it adds or lacks, at its ``cmp_last`` beat. A protocol error is counted once for each dropped beat or header. A dropped payload beat has no other effect, even when it carries ``cmp_last``. Dropped beats count as read for ``cmp_space``.
 
 =======================================================  ====================================================  ============
 Case                                                     Outcome                                               Counter
@@ -162,6 +162,8 @@ payload for a slot that is not the open one of its FIFO  beat dropped           
 =======================================================  ====================================================  ============
 
 An overlong substream stays open until its ``cmp_last`` beat. A header with a length of zero still needs a ``cmp_last`` beat, which lies past the length and is therefore dropped and counted as a length error.
+
+An error is counted at the rising edge of core_clk after the core side of the intake takes the beat that shows it. In an idle intake that is the sixth or seventh rising edge of core_clk after the fabric_clk edge that accepts the beat. A beat waits in the intake while the lane FIFO of a beat ahead of it is full, so a count can come any time later.
 
 A tile whose codes read past the end of its substream decodes the missing bits as zeros. A tile whose codes end early leaves the rest of its substream unread. Either way the next tile of the lane starts at its own first word, so a corrupt tile affects only its own samples.
 
@@ -294,7 +296,7 @@ Case                                            Outcome
 ==============================================  =====================================================
 LANE_ENABLE written while a change is pending   the newer value replaces the pending one
 error in the cycle of a counter clear           the counter reads 1 afterwards
-core reset during any phase of an access        the access is carried out after the reset
+core reset during any phase of an access        the access is carried out after the reset (section 2.2)
 register reset during an access                 ``reg_ack`` is not given, a write may or may not have been carried out, and the reset itself changes no register
 ==============================================  =====================================================
 
