@@ -215,7 +215,8 @@ own-lane:
 	scripts/check_reset.sh || status=1; \
 	SCAN_NETLIST=$(LANE_FINAL) scripts/check_scan_shift.sh || status=1; \
 	ROUTED_DATABASE=$(LANE_FINAL) openroad -no_init -exit scripts/check_clock_layers.tcl || status=1; \
-	SCAN_CHAINS_EXPECTED=1 LEVEL=rfd_lane openroad -no_init -exit scripts/check_floorplan.tcl || status=1; \
+	SCAN_CHAINS_EXPECTED=1 LEVEL=rfd_lane SLVT_DATABASE=$(LANE_FINAL) \
+	    openroad -no_init -exit scripts/check_floorplan.tcl || status=1; \
 	exit $$status
 
 own-top:
@@ -223,7 +224,8 @@ own-top:
 	LEVEL=rfd_top SCAN_NETLIST=$(TOP_FINAL) SCAN_LANE_NETLIST=$(LANE_FINAL) scripts/check_scan_shift.sh || status=1; \
 	ROUTED_DATABASE=$(TOP_FINAL) openroad -no_init -exit scripts/check_clock_layers.tcl || status=1; \
 	ROUTED_DATABASE=$(TOP_FINAL) openroad -no_init -exit scripts/check_scan_paths.tcl || status=1; \
-	SCAN_CHAINS_EXPECTED=1 LEVEL=rfd_top openroad -no_init -exit scripts/check_floorplan.tcl || status=1; \
+	SCAN_CHAINS_EXPECTED=1 LEVEL=rfd_top SLVT_DATABASE=$(TOP_FINAL) SLVT_LANE_DATABASE=$(LANE_FINAL) \
+	    openroad -no_init -exit scripts/check_floorplan.tcl || status=1; \
 	sta -no_init -exit scripts/flat_timing.tcl || status=1; \
 	exit $$status
 

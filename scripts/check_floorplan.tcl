@@ -134,6 +134,20 @@ if {[catch {
     exit 1
 }
 
+# The timing ECO swaps cells towards SLVT, so make signoff names the final
+# databases for the share. Without them it is that of the placed levels.
+if {[catch {
+    set share_path [env_or SLVT_DATABASE [env_or DATABASE [results $level]]]
+    set share_own  [tally [open_block $share_path]]
+    if {$level eq "rfd_top"} {
+        set share_lane_path [env_or SLVT_LANE_DATABASE [env_or LANE_DATABASE [results rfd_lane]]]
+        set share_lane      [tally [open_block $share_lane_path]]
+    }
+} message]} {
+    puts "FAIL  slvt database      $message"
+    exit 1
+}
+
 set die  [$block getDieArea]
 set core [$block getCoreArea]
 
@@ -432,16 +446,19 @@ item routing-layers {
 # ----------------------------------------------------------------------------
 
 item slvt-share {
-    set cells [dict get $own cells]
-    set slvt  [dict get $own slvt]
+    set cells [dict get $share_own cells]
+    set slvt  [dict get $share_own slvt]
+    set where [file tail $share_path]
     if {$level eq "rfd_top"} {
-        set cells [expr {$cells + [llength $lanes] * [dict get $lane cells]}]
-        set slvt  [expr {$slvt + [llength $lanes] * [dict get $lane slvt]}]
+        set copies [llength [dict get $share_own lanes]]
+        set cells  [expr {$cells + $copies * [dict get $share_lane cells]}]
+        set slvt   [expr {$slvt + $copies * [dict get $share_lane slvt]}]
+        set where  "$where, lanes [file tail $share_lane_path]"
     }
     if {$cells == 0} {
         error "no standard cells"
     }
-    set figure [format "%.1f%% (%d of %d cells, limit 25%%)" [expr {100.0 * $slvt / $cells}] $slvt $cells]
+    set figure [format "%.1f%% (%d of %d cells, limit 25%%, %s)" [expr {100.0 * $slvt / $cells}] $slvt $cells $where]
     if {$slvt > 0.25 * $cells} {
         error $figure
     }
