@@ -218,24 +218,35 @@ module rfd_merge #(
 
     // A lane sends the luma and the chroma of its tiles in one tile order.
     // The luma last beats sent less the chroma last beats sent therefore
-    // tell which of the two ends a tile. The count covers luma up to three
-    // tiles ahead and chroma up to four.
+    // tell which of the two ends a tile. The luma buffer frees a tile once
+    // chroma has fetched its last averaged row, before chroma sends that
+    // tile's last beats, so the luma of a tile and of the three after it can
+    // all end before that tile's chroma. Chroma needs the averaged rows of its
+    // own tile, so it ends at most one tile before luma. The count runs from
+    // -1 to +4 and is kept in four bits.
     for (genvar lane = 0; lane < 4; lane++) begin : tile_balance
         if (lane < LANES) begin : present
             logic       last_sent;
-            logic [2:0] balance;
+            logic [3:0] balance;
 
             assign last_sent = transfer && pix_last && pix_lane == 2'(lane);
 
             always_ff @(posedge core_clk) begin
                 if (!core_reset_n) begin
-                    balance <= 3'd0;
+                    balance <= 4'd0;
                 end else if (last_sent) begin
-                    balance <= pix_chroma ? balance - 3'd1 : balance + 3'd1;
+                    balance <= pix_chroma ? balance - 4'd1 : balance + 4'd1;
                 end
             end
 
-            assign completes[lane] = last_sent && (pix_chroma ? !balance[2] && balance != 3'd0 : balance[2]);
+            always_ff @(posedge core_clk) begin
+                if (core_reset_n && last_sent) begin
+                    assert (pix_chroma ? !balance[3] : $signed(balance) < 4'sd4)
+                        else $error("merge tile balance of lane %0d leaves -1 to +4", lane);
+                end
+            end
+
+            assign completes[lane] = last_sent && (pix_chroma ? !balance[3] && balance != 4'd0 : balance[3]);
         end else begin : absent
             assign completes[lane] = 1'b0;
         end

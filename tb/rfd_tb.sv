@@ -795,6 +795,7 @@ module rfd_tb;
   int   header_lookahead = 16;
   bit   header_hold      = 0;
   int   hold_chroma_lane = -1;
+  int   hold_chroma_tail = 0;
   bit   hold_luma        = 0;
   bit   room_rule        = 0;
   bit   requeue_enabled  = 1;
@@ -1075,6 +1076,9 @@ module rfd_tb;
       if (fifo_sends[fifo].size() == 0)
         continue;
       if (fifo % 2 == 1 && hold_chroma_lane == fifo / 2)
+        continue;
+      send = fifo_sends[fifo][0];
+      if (fifo % 2 == 1 && record_beats[send_record[send]][1] - send_sent[send][1] <= hold_chroma_tail)
         continue;
       if (fifo % 2 == 0 && hold_luma)
         continue;
@@ -2485,12 +2489,23 @@ module rfd_tb;
   // The four changes take about 40 headers, and the rest run on all lanes
   localparam int LANE_CHANGE_TILES = 48;
 
+  // Six tiles on lane 1 alone, the first held two chroma beats short of its
+  // end until the luma of four has left
+  localparam int AHEAD_TILES        = 6;
+  localparam int AHEAD_LUMA_TILES   = 4;
+  localparam int AHEAD_HELD_BEATS   = 2;
+  localparam int AHEAD_QUIET_CYCLES = 2000;
+
   task automatic run_lanes();
     int workload;
+    int worst;
     int count;
     int prepare;
+    int done;
+    int start;
 
     workload = load_records("workload", count);
+    worst    = load_records("worst", count);
     power_up(100.0);
     fabric_mode      = MODE_TILES;
     space_lag        = 0;
@@ -2566,6 +2581,44 @@ module rfd_tb;
     end
     $display("lane-enable race: %0d headers took the old set, %0d the new set", race_old_count, race_new_count);
     check_counters("lane-enable race");
+
+    // The luma of four tiles leaves while the chroma of the first waits for
+    // its last two beats. Each tile is counted once, and a change of the
+    // enables then takes effect.
+    section("lane 1 alone with the first chroma held short of its end");
+    lane_enable_write(32'h2);
+    wait_enable_applied(2);
+    done             = tiles_done;
+    start            = luma_done_count[1];
+    fabric_mode      = MODE_TILES;
+    header_lookahead = 16;
+    ready_mode       = READY_ALWAYS;
+    hold_chroma_tail = AHEAD_HELD_BEATS;
+    for (int i = 0; i < AHEAD_TILES; i++)
+      tile_work.push_back(worst + i);
+    wait_headers(headers_accepted + AHEAD_TILES);
+    while (luma_done_count[1] - start < AHEAD_LUMA_TILES && core_cycle - progress_cycle < AHEAD_QUIET_CYCLES)
+      @(posedge core_clk);
+    if (luma_done_count[1] - start < AHEAD_LUMA_TILES)
+      fail($sformatf("lane 1: luma of %0d tiles left with the chroma of the first held, so the case did not arise",
+                     luma_done_count[1] - start));
+    else
+      note($sformatf("lane 1: luma of %0d tiles left with the chroma of the first %0d beats short of its end",
+                     luma_done_count[1] - start, AHEAD_HELD_BEATS));
+    hold_chroma_tail = 0;
+    wait_drained();
+    if (tiles_done != done + AHEAD_TILES)
+      fail($sformatf("%0d of %0d tiles completed on lane 1 with luma ahead", tiles_done - done, AHEAD_TILES));
+    reg_expect(ADDRESS_STATUS, 32'h0000_0100, 32'h0, "STATUS.busy with no tile outstanding after luma ran ahead");
+    check_counters("lane 1 alone with luma ahead of chroma");
+    lane_enable_write(32'hD);
+    wait_enable_applied(13);
+    for (int i = 48; i < 51; i++)
+      tile_work.push_back(workload + i);
+    wait_drained();
+    lane_enable_write(32'hF);
+    wait_enable_applied(15);
+    check_counters("lanes 0, 2 and 3 after luma ran ahead");
   endtask
 
   // ----------------------------------------------------------------------------
