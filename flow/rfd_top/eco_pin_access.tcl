@@ -158,7 +158,9 @@ proc detailed_route {args} {
     incr ::routes
     if {$::first_round && $::routes == 1} {
         set insts [listed_insts]
-        legalize_aside $insts
+        if {[llength $insts]} {
+            legalize_aside $insts
+        }
         foreach inst $insts {
             foreach iterm [$inst getITerms] {
                 destroy_wire [$iterm getNet]
