@@ -5,13 +5,13 @@ rfd_lane,cell_area_um2,5398.52
 rfd_lane,core_area_um2,10165.2
 rfd_lane,die_area_um2,10165.2
 rfd_lane,excepted_endpoints,0
-rfd_lane,exceptions,2
+rfd_lane,exceptions,1
 rfd_lane,hold_slack_ns,0.010801
 rfd_lane,period_ns,0.943
 rfd_lane,power_mw,27.2256
 rfd_lane,setup_slack_ns,0.003569
 rfd_lane,synth_cells,30993
-rfd_lane,timed_endpoints,18962
+rfd_lane,timed_endpoints,23501
 rfd_lane,wire_length_um,190303
 rfd_top,bench_tile_cycles,1130
 rfd_top,bench_worst_tile_cycles,1132
