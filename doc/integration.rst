@@ -386,7 +386,7 @@ The fakeram GDS cells are empty, so rfd_top.gds holds no SRAM layout. The chip m
 The following items are open.
 
 - The block is not signed off. The top misses setup at ``scan_out[14]`` by 60.5 ps and at ``scan_out[6]`` by 54.8 ps at SS in the functional mode, where the interface leaves ``scan_out`` undefined. Each chain ends in an east lane, and the wire to the west edge crosses the die. In the shift mode the same outputs pass by 4.47 ns. The lane's constraints now give the scan outputs a tighter budget, on a lane not yet signed off under a top (run 19).
-- Clock trunk wire leaves M6 and M7 outside pin access in 28 of 242 trunk nets at the top, 13.3 um in all, and in 11 of 150 at the lane, 7.1 um (clock_layers_rfd_top.txt, clock_layers_rfd_lane.txt).
+- Clock trunk wire leaves M6 and M7 outside pin access in 28 of 242 trunk nets at the top, 13.3 um in all, and in 12 of 150 at the lane, 11.4 um (clock_layers_rfd_top.txt, clock_layers_rfd_lane.txt).
 - The Liberty at SS aged of release 1.0 gives six scan-output arcs 10.1 to 11.5 ps earlier than flat timing, over the check's tolerance of 10 ps then, since it was written over the lanes' views (liberty_check_ss_aged.txt was not written). Views written flat from the same databases pass at both corners (section 5.3), and no hand-off has yet been released with them.
 - Figures marked "development" were not measured again on the release build.
 - The views take an ideal transition at the clock ports (section 4).
