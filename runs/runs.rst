@@ -808,6 +808,13 @@ so_mut_top (clone)         e5bec04         bench and mutants pass, survivor 98 a
 so_fix_top, so_fix_lane    d95d920         bench, mutants, coverage pass at both levels with the requeue fix (clone)
 make signoff, lane         f45e61b         SIGNOFF PASS, 28 passed, the same recorded figures with the fixed bench
 CI at 263768e              263768e         CI PASS in 31.9 min beside the top's ECO, clean clone, empty HOME
+so_bench_old_rtl (clone)   6a62d2b new tb  the new lanes section fails on the three-bit count: TILES_DONE 76 for 77, STATUS 0x120, change stays pending
+so_bench_fix (clone)       6902ad3         bench passes at both levels with the four-bit count, 12 runs a level
+so_bad_ahead (clone)       6902ad3 copy    the section fails when asked for five tiles of luma ahead
+so_fix_full (clone)        6902ad3         bench, coverage and mutants pass at the top, survivor 98 alone
+CI at 710a0f5              710a0f5         CI PASS in 17.7 min, clean clone, empty HOME
+make signoff, lane         d165707         SIGNOFF PASS, 28 passed, scan_en timed in the shift mode
+release run, lane          b9f84a3         SIGNOFF PASS, 29 passed, with the release bars and the record
 =========================  ==============  ==================================================
 
 The records are these.
@@ -832,3 +839,4 @@ The records are these.
 - runs/18_closure_classes_and_stage_runner.rst: pins against straps, the lanes' entry latches, the tree's buffers, trunk guides beside straps, the lane's slew rounds and the stage stamps.
 - runs/19_make_signoff_and_release.rst: the first whole make signoff run, the east lanes' scan outputs, the release runs and the hand-off views.
 - runs/20_top_on_scan_output_budget.rst: make signoff with the lane's scan-output budget, flat hand-off views, the surviving top mutant and the bench's requeue fault.
+- runs/21_merge_count_scan_enable_rebuild.rst: the merge's tile count, scan_en timed in the shift mode, the SLVT share on the final databases, and both levels built again.
