@@ -815,6 +815,7 @@ so_fix_full (clone)        6902ad3         bench, coverage and mutants pass at t
 CI at 710a0f5              710a0f5         CI PASS in 17.7 min, clean clone, empty HOME
 make signoff, lane         d165707         SIGNOFF PASS, 28 passed, scan_en timed in the shift mode
 release run, lane          b9f84a3         SIGNOFF PASS, 29 passed, with the release bars and the record
+CI at 25fb684              25fb684         CI PASS in 18.9 min beside the top's ECO, clean clone, empty HOME
 =========================  ==============  ==================================================
 
 The records are these.
