@@ -11,7 +11,7 @@ The build folder was empty at the start of this record, so ``make signoff SIGNOF
 - The top's synthesis started at 10:51, after commit 6902ad3 had brought in the merge's new count. Its final stage reads the empty pin-access list of commit d165707.
 - The lane's sign-off and own checks ran beside the top's stages, on commit d165707, and the lane's release run (``signoff run --release``) followed on commit b9f84a3.
 
-The top's global route read +9.6 ps of setup after repair with no overflow, and its detailed route took 1 h 23 min at 29.5 GB, from 29,546 violations after the first pass through 5,832, 4,501, 187, 20, 4 and 4 to none. Its final stage started at 13:16.
+The top's global route read +9.6 ps of setup after repair with no overflow, and its detailed route took 1 h 23 min at 29.5 GB, from 29,546 violations after the first pass through 5,832, 4,501, 187, 20, 4 and 4 to none. Its final stage started at 13:16. The ECO's first route stopped at 13:55 on a pin without access point (section 7), so ``make top`` failed and the top's sign-off, which had begun on the missing final database, was stopped by hand. ``make signoff SIGNOFF_CORES=8`` started again at 13:56 on commit f7f2dcd, which lists that cell, with every stage but the top's final kept by its stamps. The lane's sign-off and own checks ran a second time beside it.
 
 2. Tile completion in the merge
 ===============================
@@ -52,3 +52,8 @@ Before the top's route, the tree database of the top was timed in the shift mode
     passthrough/disp_out_data[135]$_DFF_P_/SE           370.85  637.47  266.61 (MET)
     regs/reg_rdata[25]$_SDFFE_PN0P_/SE                   80.38  371.16  290.77 (MET)
     fit_engine/multiplicand[0][84]$_DFF_P_/SE (setup) 10263.24 6623.91 3639.33 (MET)
+
+7. The top's ECO
+================
+
+The first ECO round found 309 slew misses on the estimate and changed 551 cells, with 411 nets to route again. Its detailed route read 2,777 violations after the first pass and 334 after the second, against 2,483 and 278 in the ECO of run 19, and then stopped with ``[ERROR DRT-1231] Pin fit_engine/total_sum\[0\]\[111\]$_DFF_P_/SI does not have access point``. The ECO wrapper ended the stage as it must and named the cell. The two cells listed for the layout of run 20 had been taken off the list for this layout, and neither stopped the route here. The new cell is listed in flow/rfd_top/eco_pin_access.txt, and the final stage started again from the route's database.
