@@ -56,4 +56,4 @@ Before the top's route, the tree database of the top was timed in the shift mode
 7. The top's ECO
 ================
 
-The first ECO round found 309 slew misses on the estimate and changed 551 cells, with 411 nets to route again. Its detailed route read 2,777 violations after the first pass and 334 after the second, against 2,483 and 278 in the ECO of run 19, and then stopped with ``[ERROR DRT-1231] Pin fit_engine/total_sum\[0\]\[111\]$_DFF_P_/SI does not have access point``. The ECO wrapper ended the stage as it must and named the cell. The two cells listed for the layout of run 20 had been taken off the list for this layout, and neither stopped the route here. The new cell is listed in flow/rfd_top/eco_pin_access.txt, and the final stage started again from the route's database.
+The first ECO round found 309 slew misses on the estimate and changed 551 cells, with 411 nets to route again. Its detailed route read 2,777 violations after the first pass and 334 after the second, against 2,483 and 278 in the ECO of run 19, and then stopped with ``[ERROR DRT-1231] Pin fit_engine/total_sum\[0\]\[111\]$_DFF_P_/SI does not have access point``. The ECO wrapper ended the stage as it must and named the cell. The two cells listed for the layout of run 20 had been taken off the list for this layout, and neither stopped the route here. The new cell is listed in flow/rfd_top/eco_pin_access.txt, and the final stage started again from the route's database. In the second attempt the listed flop moved one site (0.054 um) before the route, which had no pin-access stop and went from 2,801 violations after its first pass through 339, 252 and 26 to none by 14:32.
