@@ -120,7 +120,7 @@ scheme = "synchroniser"
 from   = ["reg_clk_reset_sync.data_out"]
 to     = ["handshake_reset_sync.stage_first"]
 stages = 3
-modes  = ["func"]
+modes  = ["func", "shift"]
 reason = "The core side of the register handshake takes the reg_clk copies of the register and core resets through three more flops, so that it enters and leaves each reset after the reg_clk side."
 
 # Intake FIFO
@@ -206,5 +206,5 @@ reason = "Read data is written on core_clk at the edge that updates the acknowle
 scheme = "other"
 from   = ["scan_lockup_*"]
 to     = ["lane_slot[*].present.lane_unit.scan_in"]
-modes  = ["func"]
-reason = "Scan path from a fabric_clk lockup latch into the first flop of a lane chain. In functional mode scan_en is low, so the lane's flops never take scan_in."
+modes  = ["func", "shift"]
+reason = "Scan path from a fabric_clk lockup latch into the first flop of a lane chain. With scan_en low the lane's flops never take scan_in. While the chains shift, the three clocks come from one tester clock and the latch holds the bit for half a cycle, and the path is timed in the shift mode."
