@@ -57,3 +57,69 @@ Before the top's route, the tree database of the top was timed in the shift mode
 ================
 
 The first ECO round found 309 slew misses on the estimate and changed 551 cells, with 411 nets to route again. Its detailed route read 2,777 violations after the first pass and 334 after the second, against 2,483 and 278 in the ECO of run 19, and then stopped with ``[ERROR DRT-1231] Pin fit_engine/total_sum\[0\]\[111\]$_DFF_P_/SI does not have access point``. The ECO wrapper ended the stage as it must and named the cell. The two cells listed for the layout of run 20 had been taken off the list for this layout, and neither stopped the route here. The new cell is listed in flow/rfd_top/eco_pin_access.txt, and the final stage started again from the route's database. In the second attempt the listed flop moved one site (0.054 um) before the route, which had no pin-access stop and went from 2,801 violations after its first pass through 339, 252 and 26 to none by 14:32.
+
+8. Sign-off of the top
+======================
+
+The top's final stage ended at 15:09. Its ECO's second slew round found 15 misses on the extraction, and its swaps took setup from -30.2 ps to +1.5 ps with hold at +2.9 ps in the flow's view, after 65 swaps. Two pins stayed over the flow's slew margin, 92.3 ps at ``place37310/A`` and 84.4 ps at the output of its driver ``wire58143``, a BUFx2 that drives a 60 um vertical net in the central column, from (178.8, 62.1) to (178.4, 122.6) um.
+
+The top's sign-off failed three checks (SIGNOFF FAIL, 27 passed). Slack misses by 0.66 ps at one endpoint, from ``disp_in_data[16]`` into the pass-through stage, and every other endpoint passes. The scan outputs pass by 9.8 ps at SS, where release 1.0 missed by 60.5 ps, and hold passes by 8.0 ps at FF. In the shift mode the worst setup path now starts at ``scan_en``, +2.228 ns at SS. Electrical fails on the two slew pins above at SS in both modes. Crossings fails on seven crossings in the shift mode, the handshake reset synchronizer and the lockup latches' links into the lanes' scan inputs, which the check now finds there with ``scan_en`` free and which were listed for the functional mode alone. Both entries now name the shift mode too, with the reason for it, and crossings passes alone on the same databases (rfd_top_cross21). The setup and slew misses stand in signoff/pending with their figures. Routing, drc, lvs, clocks (clock slew 40.0 ps at TT, port skew 9.9 ps at SS), ir (1.09% VDD, 1.44% VSS), power (158.7 mW at TT, an estimate), equiv, gatesim, bench, coverage, mutants (30 of 30, 19 of 20 control, survivor 98 as before) and the levels check pass.
+
+The top's own checks ran beside it. The scan shift passes all 16 chains with the lanes' routed netlists in 1,852 cycles, with 1,755 or 1,756 flops a chain and 28,081 in all, four more than in run 19 for the merge's wider counts. The scan-path check passes with 10,041 scan enable pins following ``scan_en``. The floorplan check passes with 52.0% utilization over the placed levels and an SLVT share of 2.1% over all final levels (5,302 of 255,128 cells). Flat timing passes 5 of its 6 runs and misses by 0.7 ps in the functional run at SS on the same pass-through path, with hold +8.0 ps at FF. The clock-layer check fails with 28 of 242 trunk nets beyond pin access, 20.6 um in all, the longest a 4.5 um vertical M5 run at a BUFx24.
+
+``make handoff -j2`` ran on the final databases from 15:09 to 15:26. The Liberty check passes at SS aged and at FF with 4,380 arcs each, insertion included, the worst clock-to-output 3.11 ps early at SS aged and 2.64 ps early at FF, against 5 ps. The hand-off's pending row therefore goes.
+
+9. Report lines
+===============
+
+The tool's lines are given below::
+
+    rfd_merge.sv:245: Assertion failed in rfd_tb.dut.merge.tile_balance[1].present: merge tile balance of lane 1 leaves -1 to +4   (bound narrowed to +3, scratch)
+    BENCH FAIL at 75341.956 ns: lane 1 alone with luma ahead of chroma, TILES_DONE reads 76, expected 77                      (three-bit count)
+    BENCH FAIL at 95541.956 ns: STATUS.enable_pending still set 401 reads after the last tile, STATUS 00000121
+    slack setup/shift/SS 2.128 ns (at least 0), scan_en to stream_buffer/fifo[0].prefetch[1].present.stored[22]$_DFFE_PP_/SE   (lane)
+    PASS  slvt-share         3.0% (1234 of 41640 cells, limit 25%, 6_final.odb)                                                 (lane)
+    SIGNOFF PASS rfd_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, record
+    SIGNOFF PASS rfd_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, goals                                  (release run)
+    [ERROR DRT-1231] Pin fit_engine/total_sum\[0\]\[111\]$_DFF_P_/SI does not have access point
+    eco: fit_engine/total_sum\[0\]\[111\]$_DFF_P_ moved 0.054 um along its row
+    eco: round 1 swapped 65 cells, setup 1.5 ps, hold 2.9 ps
+    fail setup/func/SS: -0.000658 ns (at least 0), disp_in_data[16] to passthrough/disp_out_data[16]$_DFF_P_/D; 1 of 20668 endpoints miss
+    fail slew/func/SS: 2 pins over; worst place37310/A 0.09229 ns (at most 0.075), wire58143/Y 0.08441 ns (at most 0.075)
+    fail unlisted/shift: 7 crossings with no [[crossing]] entry: reg_clk_reset_sync.data_out[1] (reg_clk) to handshake_reset_sync.stage_first[1] (core_clk), ...
+    SIGNOFF FAIL rfd_top (not signed off): 27 passed; failed: crossings, slack, electrical; not applicable: frozen, antenna, rebuilt, record
+    PASS  slvt-share         2.1% (5302 of 255128 cells, limit 25%, 6_final.odb, lanes 6_final.odb)
+    PASS  liberty/slow     4380 arcs within the tolerance; worst setup +0.00 ps, hold -0.00 ps, clock-to-output -3.11 ps, insertion -0.00 ps
+
+10. Results
+===========
+
+The figures before and after are given in the following table.
+
+================================  ==========================  ==========================
+Item                              Before                      After
+================================  ==========================  ==========================
+Tile completion with luma four    one tile uncounted, busy    every tile counted
+tiles ahead                       stuck (three-bit count)
+scan_en in sign-off               held constant in both       timed in shift, +2.128 ns
+                                  modes                       lane, +2.228 ns top
+Lane timed endpoints              18,962                      23,501
+SLVT share measured on            placement, 0.4%             final databases, 2.1%
+Top setup at SS                   -60.5 ps at 2 scan outputs  -0.66 ps at 1 pass-through
+                                  (release 1.0)               input
+Top hold at FF                    +7.7 ps (release 1.0)       +8.0 ps
+Top slew at SS                    71.25 ps (release 1.0)      92.3 ps at 2 pins of one net
+Top clock trunks below M6         28 of 242, 13.3 um          28 of 242, 20.6 um
+Top detailed route                1 h 45 min (run 20)         1 h 23 min, 29.5 GB
+Hand-off Liberty at SS aged       6 arcs over (release 1.0)   pass, 3.11 ps worst
+================================  ==========================  ==========================
+
+11. Not done or not met
+=======================
+
+- The top misses setup by 0.66 ps at one endpoint and slew at two pins of one net. A scripted ECO on the routed top (a stronger driver or a repeater on that net, and a swap on the pass-through path) was not written in this record.
+- The crossing entries for the shift mode were listed after the ``make signoff`` run, and crossings passed alone with them. The whole sign-off of the top has not run again with them.
+- No release run of the top was made, so the build of run 21 is not released.
+- The clock-layer check fails at both levels, with no new fix tried.
+- The bench's new section runs with four lanes. With three lanes it passed only in a scratch copy, since the bench fixes ``LANES`` at 4.
+- The scan_en hold figures of section 6 come from a tree database with placement parasitics, not from sign-off.

@@ -696,6 +696,38 @@ Each run that decided something is listed in the following table. Timing is the 
      - n/a
      - 2,523, then 288
      - n/a
+   * - rfd_lane, run 21 (712585b, make signoff)
+     - ECO
+     - +3.6
+     - 0
+     - +6.0
+     - n/a
+     - 0
+     - 5,398.5
+   * - rfd_top, run 21 (6902ad3 RTL, make signoff)
+     - global and detailed route
+     - +9.6
+     - 0
+     - not read
+     - 0
+     - 0
+     - n/a
+   * - rfd_top, run 21, ECO with no listed cell (d165707)
+     - ECO round 1, stopped on a pin without access
+     - not read
+     - not read
+     - not read
+     - n/a
+     - 2,777, then 334, then stop
+     - n/a
+   * - rfd_top, run 21, ECO with the cell listed (f7f2dcd)
+     - ECO
+     - +1.5
+     - 0
+     - +2.9
+     - n/a
+     - 0
+     - 11,308.5
 
 The sign-off function and CI runs are given in the following table.
 
@@ -816,6 +848,9 @@ CI at 710a0f5              710a0f5         CI PASS in 17.7 min, clean clone, emp
 make signoff, lane         d165707         SIGNOFF PASS, 28 passed, scan_en timed in the shift mode
 release run, lane          b9f84a3         SIGNOFF PASS, 29 passed, with the release bars and the record
 CI at 25fb684              25fb684         CI PASS in 18.9 min beside the top's ECO, clean clone, empty HOME
+make signoff, top          f7f2dcd         SIGNOFF FAIL, 27 passed: setup -0.66 ps at 1 endpoint, slew at 2 pins, crossings in shift
+rfd_top_cross21            d4d1e8a         crossings passes alone with the shift-mode entries
+make handoff               bde528a         Liberty check passes at SS aged and FF, 4,380 arcs, 3.11 ps worst
 =========================  ==============  ==================================================
 
 The records are these.
