@@ -9,12 +9,12 @@ Hamilton-RFD Integration Notes
 
 ``rfd_top`` is the reference-frame decompressor of the video decoder core. It is delivered as one hardened block with four copies of the hardened lane ``rfd_lane`` inside it, built in ASAP7 for 1.06 GHz at SS, 0.63 V and 100 C with 5% OCV and a 7% aging derate. The lane is not a separate deliverable, but its netlist and parasitics are handed off so that the block can be timed flat.
 
-Release 1.0 is not signed off. It is the build of ``make signoff`` on commit 29e0e20, with the release runs that followed it, named by commit bedb976 (run 19). The lane passes every check. The top passes every check but setup at two scan outputs, ``scan_out[14]`` and ``scan_out[6]``, which miss by 60.5 and 54.8 ps at SS in the functional mode (section 12). The figures below come from the runs that each one names. Figures marked "development" were measured for these notes on the development databases, the routed top of build/flow_th (commit 130d890) with the lane of build/flow_l12, in the hand-off run build/hB/handoff, and were not measured again on the release build.
+The figures below come from ``make signoff`` of run 21 unless they name another run. It started on commit 712585b and was started again on commit f7f2dcd for the top's final stage. The lane passes every check of its sign-off on commit d165707, and again on commit f7f2dcd. The top's sign-off on commit bde528a fails its slack, electrical and crossings checks (section 12), so the block is not signed off. The hand-off files of section 2 are made from the same final databases on commit bde528a. Figures marked "development" were measured for these notes on the development databases, the routed top of build/flow_th (commit 130d890) with the lane of build/flow_l12, in the hand-off run build/hB/handoff, and were not measured again on run 21.
 
 2. Hand-off files
 =================
 
-``make handoff -j2`` writes the files given in the following table into build/handoff. The level databases are taken from ``HANDOFF_TOP`` and ``HANDOFF_LANE``, which default to the final results of build/flow and can point at a trial build. Every view is written in an openroad or sta session of its own. A session at the top takes 1.5 to 4 GB, so at most two run together. The development run took 18 minutes, of which the timing views took 4.5 minutes and each check against flat timing 9.5 minutes.
+``make handoff -j2`` writes the files given in the following table into build/handoff. The level databases are taken from ``HANDOFF_TOP`` and ``HANDOFF_LANE``, which default to the final results of build/flow and can point at a trial build. Every view is written in an openroad or sta session of its own. A session at the top takes up to 3.9 GB, so at most two run together. The hand-off took 17 minutes, of which each timing view took 8 minutes and each check against flat timing 7.5 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -60,7 +60,7 @@ Release 1.0 is not signed off. It is the build of ``make signoff`` on commit 29e
      - commit and level databases
      - the folders, sizes and dates of the final files that the views were made from
 
-ASAP7 has one set of extraction rules, so the three SPEF files of a level hold one extraction. It equals the flow's own final extraction, and sign-off's apart from the header and the form of a few escaped names (development). The written SDC files are the project's SDC resolved on the routed netlist. Their port budgets name the reference registers that the project's SDC finds (section 3.3), and their exceptions lose the comments that give each one's reason, so constraints/rfd_top.sdc stays the source.
+ASAP7 has one set of extraction rules, so the three SPEF files of a level hold one extraction. It equals the flow's own final extraction apart from the date, and sign-off's apart from the header and the form of a few escaped names. The written SDC files are the project's SDC resolved on the routed netlist. Their port budgets name the reference registers that the project's SDC finds (section 3.3), and their exceptions lose the comments that give each one's reason, so constraints/rfd_top.sdc stays the source.
 
 3. Outline and pins
 ===================
@@ -73,19 +73,19 @@ The block is 300.024 by 214.920 um (1.396:1). Signals use M1 to M7. M8 and M9 ca
 3.2 Pins by edge and layer
 --------------------------
 
-The signal pins are counted by edge and layer on the routed top in the following table (development). The supply pins are not counted.
+The signal pins are counted by edge and layer on the final top in the following table. The supply pins are not counted.
 
 =======  ======  ======  ======  ======  =======
 Edge     M4      M5      M6      M7      Pins
 =======  ======  ======  ======  ======  =======
-south            398             294     692
-north            321             223     544
-east     111             30              141
-west     86              32              118
-total    197     719     62      517     1,495
+south            396             296     692
+north            306             238     544
+east     125             16              141
+west     103             15              118
+total    228     702     31      534     1,495
 =======  ======  ======  ======  ======  =======
 
-The south and north pins lie within x = 113.9 to 186.1 um, over the central column, so the display bus passes straight through it. The east pins lie within y = 100.2 to 109.3 um and the west pins within y = 89.7 to 125.2 um, at the band.
+The south and north pins lie within x = 113.9 to 186.1 um, over the central column, so the display bus passes straight through it. The east pins lie within y = 98.8 to 106.7 um and the west pins within y = 89.7 to 125.2 um, at the band.
 
 3.3 Interfaces
 --------------
@@ -104,31 +104,31 @@ The interfaces are given in the following table with their pins, their clock and
      - Output budget
    * - ``cmp_valid``, ``cmp_data``, ``cmp_tile``, ``cmp_header``, ``cmp_chroma``, ``cmp_last``, ``cmp_ready``, ``cmp_space``
      - south
-     - 148 (0/83/0/65)
+     - 148 (0/75/0/73)
      - fabric_clk
      - 425 ps
      - 425 ps
    * - ``disp_in_data``, ``disp_in_side``
      - south
-     - 544 (0/315/0/229)
+     - 544 (0/321/0/223)
      - fabric_clk
      - 550 ps
      -
    * - ``disp_out_data``, ``disp_out_side``
      - north
-     - 544 (0/321/0/223)
+     - 544 (0/306/0/238)
      - fabric_clk
      -
      - 500 ps
    * - ``pix_*``
      - east
-     - 141 (111/0/30/0)
+     - 141 (125/0/16/0)
      - core_clk
      - 330 ps
      - 330 ps
    * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``
      - west
-     - 79 (54/0/25/0)
+     - 79 (68/0/11/0)
      - reg_clk
      - 2.0 ns
      - 2.0 ns
@@ -146,7 +146,7 @@ The interfaces are given in the following table with their pins, their clock and
      - 471.5 ps
    * - ``scan_in``
      - west
-     - 16 (11/0/5/0)
+     - 16 (14/0/2/0)
      - of the chain's first flop
      - half its period
      -
@@ -157,12 +157,12 @@ The interfaces are given in the following table with their pins, their clock and
      -
      -
 
-On the development top, ``scan_in[6]`` to ``scan_in[15]`` begin their chains on a core_clk flop and get 471.5 ps, and ``scan_in[0]`` to ``scan_in[5]`` begin on a fabric_clk flop and get 500 ps. The SDC finds each one's clock on the netlist. In the SDC every output is loaded with 5 fF and every input, the clocks included, is driven by a BUFx2. The timing views leave that driver off the clock ports (section 5.1).
+On the final top, ``scan_in[6]`` to ``scan_in[15]`` begin their chains on a core_clk flop and get 471.5 ps, and ``scan_in[0]`` to ``scan_in[5]`` begin on a fabric_clk flop and get 500 ps. The SDC finds each one's clock on the netlist. In the SDC every output is loaded with 5 fF and every input, the clocks included, is driven by a BUFx2. The timing views leave that driver off the clock ports (section 5.1).
 
 4. Clocks
 =========
 
-The three clocks are mutually asynchronous. Their ports are on the west edge at y = 107.9 um (core_clk), 122.3 um (fabric_clk) and 96.4 um (reg_clk), on M4. Each drives its own tree, whose trunks run on M6 and M7. The clocks are given in the following table with their latencies. The mean arrival is the latency to the block's own registers that the port budgets count from, and the range is the least and greatest latency in a timing view written over the lanes' views, which ends at the lanes' clock pins (development). A view written flat counts to the lanes' registers, and on the databases of run 19 gives 472.1 to 701.4 ps for core_clk, 450.1 to 648.3 ps for fabric_clk and 76.2 to 106.5 ps for reg_clk at SS aged (scripts/view_figures.py).
+The three clocks are mutually asynchronous. Their ports are on the west edge at y = 107.9 um (core_clk), 122.7 um (fabric_clk) and 96.4 um (reg_clk), on M4. Each drives its own tree, whose trunks run on M6 and M7. The clocks are given in the following table with their latencies. The mean arrival is the latency to the block's own registers that the port budgets count from. The range is the least and greatest latency in the handed-off timing views, which are written flat and so count to the lanes' registers.
 
 .. list-table::
    :header-rows: 1
@@ -177,27 +177,27 @@ The three clocks are mutually asynchronous. Their ports are on the west edge at 
    * - core_clk
      - 0.943 ns
      - 10 ns
-     - 560.7 / 409.6 / 335.0 ps
-     - 233.8 to 659.8 ps
-     - 142.6 to 399.7 ps
+     - 565.0 / 413.1 / 338.0 ps
+     - 468.5 to 633.4 ps
+     - 291.2 to 379.4 ps
    * - fabric_clk
      - 1.000 ns
      - 10 ns
-     - 543.0 / 396.1 / 323.6 ps
-     - 330.8 to 433.7 ps
-     - 203.1 to 256.7 ps
+     - 547.9 / 399.3 / 325.8 ps
+     - 456.4 to 604.5 ps
+     - 282.7 to 355.7 ps
    * - reg_clk
      - 5.000 ns
      - 10 ns
-     - 100.7 / 74.6 / 61.5 ps
-     - 69.0 to 87.9 ps
-     - 43.9 to 53.5 ps
+     - 97.9 / 72.2 / 59.3 ps
+     - 73.4 to 94.7 ps
+     - 47.0 to 58.9 ps
 
-The mean arrivals are sign-off's (make signoff, run 19), and the ranges are the rising-edge figures of the development views. The greatest core_clk latency is at the header SRAM's clock pin. The lanes' own insertion delay, 239.1 to 303.1 ps at SS unaged in the lane's view, lies behind their clock pins.
+The mean arrivals are sign-off's, and the ranges are the rising-edge figures of the hand-off views. The lanes' own insertion delay, 237.8 to 299.7 ps at SS unaged in the lane's view, lies behind their clock pins.
 
-At sign-off the registers on port paths lie within 10.2 ps of the mean for core_clk, 10.3 ps for fabric_clk and 1.4 ps for reg_clk at SS, against limits of 47.2, 50 and 250 ps. The skew among all of the top's own registers is 74.6 ps. The worst clock transition is 27.6 ps, against the limit of 45 ps (make signoff, run 19).
+At sign-off the registers on port paths lie within 9.9 ps of the mean for core_clk, 8.9 ps for fabric_clk and 1.9 ps for reg_clk at SS, against limits of 47.2, 50 and 250 ps. The skew among all of the top's own registers is 82.1 ps. The worst clock transition is 40.0 ps at TT, at ``intake/core/header_word[18]``, against the limit of 45 ps.
 
-The timing views take an ideal transition at the clock ports, where the chip's tree will give a real one. A transition there delays the block's first clock stage, and every arc with it. At the top, the lanes' clock pins see 23 to 32 ps at SS, and a lane's scan output comes 6.9 ps later with 30 ps at its clock pin than with none (development).
+The timing views take an ideal transition at the clock ports, where the chip's tree will give a real one. A transition there delays the block's first clock stage, and every arc with it. At the top, the lanes' clock pins see 20.9 to 28.0 ps at SS aged at sign-off. A lane's scan output comes 6.9 ps later with 30 ps at its clock pin than with none (development).
 
 5. Timing views
 ===============
@@ -210,24 +210,24 @@ rfd_top_ss_aged.lib holds SS, 0.63 V, 100 C with the 7% aging derate on top of 5
 5.2 Derates
 -----------
 
-``write_timing_model`` sets the SDC's derates aside while it times the arcs, so neither the aging nor the OCV of the grade reaches a view that it writes alone. The view writer therefore times every arc again, once with the grade's derates and once without. Without them every arc equals the written one to 0.000 ps at both corners (development), which shows that the figures are those that the writer takes. The view then holds the derated setup and hold of each input, the derated latency of each clock, and clock-to-output tables moved by the derates' share. The views carry the grade, so the chip must not derate the ``rfd_top`` cell again.
+``write_timing_model`` sets the SDC's derates aside while it times the arcs, so neither the aging nor the OCV of the grade reaches a view that it writes alone. The view writer therefore times every arc again, once with the grade's derates and once without. Without them every arc equals the written one to 0.000 ps at both corners, which shows that the figures are those that the writer takes. The view then holds the derated setup and hold of each input, the derated latency of each clock, and clock-to-output tables moved by the derates' share. The views carry the grade, so the chip must not derate the ``rfd_top`` cell again.
 
 A clock-to-output table is indexed by the total load on the block's output driver. That is the pin's capacitance in the view, which is the block's own wire to the pin, plus the load outside the block.
 
 5.3 Against flat timing
 -----------------------
 
-The views are written in sta from the flat netlists of the top and the four lanes, with each lane's parasitics under its instance. A view written over the lanes' own views would take their clock pins' transition as ideal, and the top's tree gives about 26 ps there at SS. That view read the lanes' scan outputs up to 11.5 ps early on the databases of run 19.
+The views are written in sta from the flat netlists of the top and the four lanes, with each lane's parasitics under its instance. A view written over the lanes' own views would take their clock pins' transition as ideal, and the top's tree gives the transition of section 4 there. That view read the lanes' scan outputs up to 11.5 ps early on the databases of run 19.
 
-scripts/check_liberty.tcl times the same port arcs flat, on the handed-off netlists and parasitics, the project's SDC without a driving cell on the clock ports, the same corner and the grade's derates. Each input's setup and hold and each output's clock-to-output at the SDC's 5 fF are compared with the view. Setup and hold must agree within 1 ps. Clock-to-output must agree within 5 ps, since the view's tables are exact only at the port's own load and linear between their points. Each clock's least and greatest insertion delay, which the flat view counts to the lanes' registers, must agree within 1 ps. The results on the databases of run 19 are given in the following table, as the view's figure less flat timing's.
+scripts/check_liberty.tcl times the same port arcs flat, on the handed-off netlists and parasitics, the project's SDC without a driving cell on the clock ports, the same corner and the grade's derates. Each input's setup and hold and each output's clock-to-output at the SDC's 5 fF are compared with the view. Setup and hold must agree within 1 ps. Clock-to-output must agree within 5 ps, since the view's tables are exact only at the port's own load and linear between their points. Each clock's least and greatest insertion delay, which the flat view counts to the lanes' registers, must agree within 1 ps. The results are given in the following table, as the view's figure less flat timing's.
 
 =================  ======  ==================  ==================  =============================
 Arc                Arcs    SS aged, worst      FF, worst           Where
 =================  ======  ==================  ==================  =============================
 setup              1,448   0.00 ps             0.00 ps             every input
 hold               1,436   0.00 ps             0.00 ps             every input
-clock-to-output    1,484   -3.18 ps            -3.01 ps            ``scan_out[4]``
-insertion          12      0.00 ps             not run             every clock
+clock-to-output    1,484   -3.11 ps            -2.64 ps            ``disp_out_data[125]``
+insertion          12      0.00 ps             0.00 ps             every clock
 =================  ======  ==================  ==================  =============================
 
 The check fails on views written from the same database by the same script with one setting changed (scripts/test_own_checks.sh), as the following table gives for the databases of run 19, before insertion was compared. The driving cell of the SDC, a BUFx2 at each clock port, moves every arc by 12 to 16 ps at SS. The sign-off command does not judge a block's Liberty against its layout, and this check stands beside it.
@@ -242,7 +242,7 @@ written with a driving cell on clocks    -11.80 ps     +16.43 ps     +15.76 ps  
 5.4 Figures at the ports
 ------------------------
 
-The ranges of the views' arcs are given for each interface in the following table (development). A negative setup or hold time means that the data may arrive after the clock edge at the port or change before it.
+The ranges of the views' arcs are given for each interface in the following table. A negative setup or hold time means that the data may arrive after the clock edge at the port or change before it.
 
 .. list-table::
    :header-rows: 1
@@ -254,52 +254,52 @@ The ranges of the views' arcs are given for each interface in the following tabl
      - Clock-to-output, SS aged
      - Clock-to-output, FF
    * - ``cmp_*`` inputs
-     - -140.7 to 106.6 ps
-     - 268.2 / 171.4 ps
+     - -239.7 to -58.4 ps
+     - 396.9 / 249.1 ps
      -
      -
    * - ``cmp_ready``, ``cmp_space``
      -
      -
-     - 607.2 to 645.7 ps
-     - 334.8 to 354.3 ps
+     - 783.2 to 842.4 ps
+     - 435.6 to 464.5 ps
    * - ``disp_in_*``
-     - -157.5 to -53.6 ps
-     - 286.3 / 180.5 ps
+     - -268.4 to -169.8 ps
+     - 424.4 / 253.6 ps
      -
      -
    * - ``disp_out_*``
      -
      -
-     - 630.2 to 764.3 ps
-     - 352.8 to 420.8 ps
+     - 794.1 to 993.9 ps
+     - 446.9 to 547.5 ps
    * - ``pix_ready``
-     - -62.6 ps
-     - 386.7 / 249.0 ps
+     - -86.0 to -66.7 ps
+     - 397.9 / 247.8 ps
      -
      -
    * - ``pix_*`` outputs
      -
      -
-     - 872.2 to 1,163.0 ps
-     - 488.2 to 631.3 ps
+     - 827.6 to 1,102.5 ps
+     - 466.9 to 622.5 ps
    * - ``reg_*`` inputs
-     - 45.5 to 237.2 ps
-     - 15.2 / 17.7 ps
+     - 61.1 to 242.5 ps
+     - 2.1 / 9.2 ps
      -
      -
    * - ``reg_ack``, ``reg_rdata``
      -
      -
-     - 237.9 to 259.4 ps
-     - 126.2 to 137.7 ps
+     - 264.7 to 298.5 ps
+     - 141.8 to 158.3 ps
    * - ``scan_out``
      -
      -
-     - 901.5 to 1,042.1 ps
-     - 503.5 to 619.3 ps
+     - 927.7 to 1,041.1 ps
+     - 520.0 to 610.5 ps
 
-Hold is the greatest over the interface's inputs, and clock-to-output is read at 5 fF. The ``pix_*`` and ``scan_out`` figures exceed the core period because they count from the clock port, and the block's registers take core_clk about 570 ps after it at SS. Only four bits of ``reg_wdata`` reach a register, so the view has arcs for those alone.
+Hold is the greatest over the interface's inputs, and clock-to-output is read at 5 fF. The ``pix_*`` and ``scan_out`` figures exceed the core period because they count from the clock port, and the block's registers take core_clk about 565 ps after it at SS. Only four bits of ``reg_wdata`` reach a register, so the view has arcs for those alone.
 
 6. Resets
 =========
@@ -337,37 +337,37 @@ A fabric that sends payload only where ``cmp_space`` allows never stalls on a fu
 8. Pass-through register stage
 ==============================
 
-The display engine's 512-bit read data and 32 bits of sideband enter at the south edge and leave at the north edge through exactly one register stage on fabric_clk. ``disp_out_data`` and ``disp_out_side`` after edge t equal ``disp_in_data`` and ``disp_in_side`` sampled at edge t. The 544 flops stand in the north half of the central column, have no reset and lie on the scan chains. Their inputs have 550 ps and their outputs 500 ps outside the block, against the mean fabric_clk arrival, and the port registers of fabric_clk lie within 10.3 ps of that mean at SS (make signoff, run 19).
+The display engine's 512-bit read data and 32 bits of sideband enter at the south edge and leave at the north edge through exactly one register stage on fabric_clk. ``disp_out_data`` and ``disp_out_side`` after edge t equal ``disp_in_data`` and ``disp_in_side`` sampled at edge t. The 544 flops stand in the north half of the central column, have no reset and lie on the scan chains. Their inputs have 550 ps and their outputs 500 ps outside the block, against the mean fabric_clk arrival, and the port registers of fabric_clk lie close to that mean (section 4).
 
 9. Scan
 =======
 
-The block has 16 scan chains. Chain i runs from ``scan_in[i]`` through the top's segment i and, where lane i/4 exists, through that lane's chain i mod 4 to ``scan_out[i]``. Each chain holds 1,754 or 1,755 flops, 28,077 in all, of which the lane contributes 1,127 or 1,128 (run 19). Every flop is an SDFH, whose only output is inverted, so a chain inverts once at each flop. A lockup latch stands at every change of clock tree along a chain, including each entry into a lane, 18 latches in all. The pass-through flops are on the chains, and no chain ends on a synchronizer's first stage.
+The block has 16 scan chains. Chain i runs from ``scan_in[i]`` through the top's segment i and, where lane i/4 exists, through that lane's chain i mod 4 to ``scan_out[i]``. Each chain holds 1,755 or 1,756 flops, 28,081 in all, of which the lane contributes 1,127 or 1,128. Every flop is an SDFH, whose only output is inverted, so a chain inverts once at each flop. A lockup latch stands at every change of clock tree along a chain, including each entry into a lane, 18 latches in all. The pass-through flops are on the chains, and no chain ends on a synchronizer's first stage.
 
 The shift procedure is as follows.
 
 1. Hold ``core_rst_n``, ``fabric_rst_n`` and ``reg_rst_n`` high.
 2. Drive ``scan_en`` high.
-3. Run core_clk, fabric_clk and reg_clk from one tester clock at 100 MHz, and shift 1,755 cycles to load or unload every chain.
+3. Run core_clk, fabric_clk and reg_clk from one tester clock at 100 MHz, and shift 1,756 cycles to load or unload every chain.
 4. Drive ``scan_en`` low for capture.
 
-In the functional mode ``scan_en`` must be low, and ``scan_out`` is then undefined. The shift mode is timed at 10 ns with the three clocks as one group, and its hold passes at +7.7 ps at FF (make signoff, run 19). The project's shift simulation passes every chain of the routed top of run 19 with the lanes' routed netlists in 1,851 cycles.
+In the functional mode ``scan_en`` must be low, and ``scan_out`` is then undefined. The shift mode is timed at 10 ns with the three clocks as one group, and its hold passes at +8.0 ps at FF. The project's shift simulation passes every chain of the routed top with the lanes' routed netlists in 1,852 cycles.
 
 10. Power and supply
 ====================
 
-The block draws 158.8 mW at TT on the sustained workload, of which 113.8 mW is in the macros. Each lane counts with the 27.21 mW of its own run (make signoff, run 19). Both figures rest on the typical-only SRAM views and are estimates.
+The block draws 158.7 mW at TT on the sustained workload, of which 113.9 mW is in the macros. Each lane counts with the 27.23 mW of its own run. Both figures rest on the typical-only SRAM views and are estimates.
 
 The 2% static drop of each rail is split into 1.6% at the top and 0.4% in the lane, since the drops of the two levels add. The drops at the sustained workload are given in the following table.
 
 =======  ================  ================  ==============  =======
 Rail     Top (1.6%)        Lane (0.4%)       Sum             Limit
 =======  ================  ================  ==============  =======
-VDD      1.096%            0.298%            1.394%          2%
-VSS      1.439%            0.316%            1.755%          2%
+VDD      1.093%            0.298%            1.391%          2%
+VSS      1.436%            0.316%            1.752%          2%
 =======  ================  ================  ==============  =======
 
-Both levels' figures come from the ``make signoff`` run of run 19. The top's analysis assumes a bump array at a 40 um pitch over the block, 7 columns by 5 rows, centred on the die, with VDD and VSS in a chessboard, 18 VDD bumps and 17 VSS bumps. Each bump feeds its net over a 16 um pad on M9, given as source points every 2 um along each M9 strap of its net under the pad, 324 points for VDD and 306 for VSS. The top's mesh has M8 and M9 straps 1.6 um wide at an 8 um pitch. A chip that feeds the block with fewer bumps, or through a smaller pad, must analyse the drop again, because M9 is thin and the top's share has 0.16% left on VSS.
+Both levels' figures come from ``make signoff`` of run 21. The top's analysis assumes a bump array at a 40 um pitch over the block, 7 columns by 5 rows, centred on the die, with VDD and VSS in a chessboard, 18 VDD bumps and 17 VSS bumps. Each bump feeds its net over a 16 um pad on M9, given as source points every 2 um along each M9 strap of its net under the pad, 324 points for VDD and 306 for VSS. The top's mesh has M8 and M9 straps 1.6 um wide at an 8 um pitch. A chip that feeds the block with fewer bumps, or through a smaller pad, must analyse the drop again, because M9 is thin and the top's share has 0.16% left on VSS.
 
 11. Estimates
 =============
@@ -385,11 +385,10 @@ The fakeram GDS cells are empty, so rfd_top.gds holds no SRAM layout. The chip m
 
 The following items are open.
 
-- The block is not signed off. The top misses setup at ``scan_out[14]`` by 60.5 ps and at ``scan_out[6]`` by 54.8 ps at SS in the functional mode, where the interface leaves ``scan_out`` undefined. Each chain ends in an east lane, and the wire to the west edge crosses the die. In the shift mode the same outputs pass by 4.47 ns. The lane's constraints now give the scan outputs a tighter budget, on a lane not yet signed off under a top (run 19).
-- Clock trunk wire leaves M6 and M7 outside pin access in 28 of 242 trunk nets at the top, 13.3 um in all, and in 12 of 150 at the lane, 11.4 um (clock_layers_rfd_top.txt, clock_layers_rfd_lane.txt).
-- The Liberty at SS aged of release 1.0 gives six scan-output arcs 10.1 to 11.5 ps earlier than flat timing, over the check's tolerance of 10 ps then, since it was written over the lanes' views (liberty_check_ss_aged.txt was not written). Views written flat from the same databases pass at both corners (section 5.3), and no hand-off has yet been released with them.
-- Figures marked "development" were not measured again on the release build.
+- The block is not signed off. At SS in the functional mode the top misses setup by 0.7 ps on one path, from ``disp_in_data[16]`` into the pass-through stage, at sign-off (0.66 ps) and in flat timing. Two pins exceed the slew limit of 75 ps at SS, ``place37310/A`` with 92.3 ps and ``wire58143/Y`` with 84.4 ps. Seven crossings of the shift mode had no entry in that sign-off run, two from the reg_clk reset synchronizer into the handshake's core_clk synchronizer and five from lockup latches into the lanes' scan inputs. Their entries now name the shift mode too, and crossings passes with them on the same databases. The scan outputs, which missed setup in run 19, pass with 9.8 ps at worst, at ``scan_out[5]``.
+- Clock trunk wire leaves M6 and M7 outside pin access in 28 of 242 trunk nets at the top, 20.6 um in all, and in 12 of 150 at the lane, 11.4 um (clock_layers_rfd_top.txt, clock_layers_rfd_lane.txt).
+- Figures marked "development" were not measured again on run 21.
 - The views take an ideal transition at the clock ports (section 4).
 - In the top's GDS every shape of the library cells that the lane also uses stands twice, since the lane's GDS was merged with its own copies of those cells. The shapes are identical, and drc and lvs pass on the GDS.
-- The M9 supply straps end 9 nm past the south and north edges, in the GDS and in the abstract's supply pins, 74 rectangles in all (development). The abstract's obstructions are cut back to the outline.
+- The M9 supply straps end 9 nm past the south and north edges, in the GDS and in the abstract's supply pins, 74 rectangles in all. On the final top, from which the GDS is written, 54 VSS shapes on M1, M2, M3 and M5, most of them straps in the central column, also end up to 23 nm past the north edge, and the abstract leaves them out of its pins. The abstract's obstructions are cut back to the outline.
 - The lanes' own views, which the top reads in the flow and at sign-off, are written without the grade's derates, since ``write_timing_model`` sets them aside. The top's views read them only on the scan outputs, and flat timing covers the lanes' paths.
