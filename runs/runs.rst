@@ -851,6 +851,7 @@ CI at 25fb684              25fb684         CI PASS in 18.9 min beside the top's 
 make signoff, top          f7f2dcd         SIGNOFF FAIL, 27 passed: setup -0.66 ps at 1 endpoint, slew at 2 pins, crossings in shift
 rfd_top_cross21            d4d1e8a         crossings passes alone with the shift-mode entries
 make handoff               bde528a         Liberty check passes at SS aged and FF, 4,380 arcs, 3.11 ps worst
+CI at ba35291              ba35291         CI PASS in 12.3 min, clean clone, empty HOME
 =========================  ==============  ==================================================
 
 The records are these.
