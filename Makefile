@@ -83,7 +83,7 @@ CTS_INPUTS       = $(COMMON_INPUTS) $(wildcard flow/$(LEVEL)/clock_tree.tcl) $(a
                    cts.tcl clock_input.tcl sram_clock.tcl)
 ROUTE_INPUTS     = $(COMMON_INPUTS) $(wildcard flow/$(LEVEL)/global_route.tcl) \
                    $(addprefix flow/common/,post_global_route.tcl clock_guides.tcl)
-FINAL_INPUTS     = $(COMMON_INPUTS) $(wildcard flow/$(LEVEL)/eco_pin_access.*) $(addprefix flow/common/, \
+FINAL_INPUTS     = $(COMMON_INPUTS) $(wildcard flow/$(LEVEL)/eco*) $(addprefix flow/common/, \
                    eco.tcl eco_timing.tcl repeaters.tcl clock_guides.tcl)
 VIEW_INPUTS      = $(COMMON_INPUTS) flow/common/views.tcl
 
@@ -151,9 +151,11 @@ views:
 # Slew and clock-layer repair on 5_route.odb, which it rewrites, the final
 # report, a second slew repair on its extraction, the final report, then
 # setup and slew repair by cell swap on the new extraction, and the final
-# report and GDS. The top wraps the common ECO script with its pin-access
-# moves.
-ECO_SCRIPT = $(CURDIR)/$(or $(wildcard flow/$(LEVEL)/eco_pin_access.tcl),flow/common/eco.tcl)
+# report and GDS. The top wraps the common ECO scripts with its pin-access
+# moves, wider trunk guides, a second round that sizes cells, and the swap
+# round's margin in ps.
+ECO_SCRIPT        = $(CURDIR)/$(or $(wildcard flow/$(LEVEL)/eco.tcl),flow/common/eco.tcl)
+ECO_TIMING_SCRIPT = $(CURDIR)/$(or $(wildcard flow/$(LEVEL)/eco_timing.tcl),flow/common/eco_timing.tcl)
 
 .PHONY: eco
 eco:
@@ -165,7 +167,7 @@ eco:
 	    RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_5_eco_slew run
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-finish
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' \
-	    RUN_SCRIPT=$(CURDIR)/flow/common/eco_timing.tcl RUN_LOG_NAME_STEM=5_6_eco_timing run
+	    RUN_SCRIPT=$(ECO_TIMING_SCRIPT) RUN_LOG_NAME_STEM=5_6_eco_timing run
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-finish do-gds
 
 # ----------------------------------------------------------------------------
