@@ -1,11 +1,12 @@
 # ============================================================================
 # eco.tcl
-# Top ECO with trunk corridors and repair by sizing
+# Top ECO with trunk runs off straps and repair by sizing
 # ============================================================================
 
 # The top runs the common ECO through eco_pin_access.tcl. The second
-# round's slew repair and the guides of every route are replaced here, and
-# only at the top, since the lane's results stand signed off.
+# round's slew repair is replaced here and the first round's trunk guides
+# are moved off the straps, only at the top, since the lane's results stand
+# signed off.
 
 set top_flow_dir [file dirname [file normalize [info script]]]
 set second_round [expr {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""}]
@@ -46,18 +47,29 @@ proc barred {name} {
     return 0
 }
 
-# Combinational cells of one function and flavour, weakest first
-set twins [dict create]
-foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-        set name [$master getName]
-        set key  [cell_drive $name]
-        if {$key eq "" || [barred $name] || [$master findMTerm CLK] ne "NULL" || ![$master isCore]} {
-            continue
-        }
-        lassign $key stem flavor drive
-        dict lappend twins [list $stem $flavor [pin_names $master]] [list $drive $master]
+# Combinational cells of one function and flavour, weakest first. The table
+# is built at its first use, since this script is read before the design
+# and its libraries are loaded.
+proc twin_table {} {
+    if {[info exists ::twins]} {
+        return $::twins
     }
+    set ::twins [dict create]
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            set name [$master getName]
+            set key  [cell_drive $name]
+            if {$key eq "" || [barred $name] || [$master findMTerm CLK] ne "NULL" || ![$master isCore]} {
+                continue
+            }
+            lassign $key stem flavor drive
+            dict lappend ::twins [list $stem $flavor [pin_names $master]] [list $drive $master]
+        }
+    }
+    if {[dict size $::twins] == 0} {
+        error "eco: no cell of the libraries has a stronger twin"
+    }
+    return $::twins
 }
 
 proc stronger_twin {master} {
@@ -67,10 +79,11 @@ proc stronger_twin {master} {
     }
     lassign $key stem flavor drive
     set group [list $stem $flavor [pin_names $master]]
-    if {![dict exists $::twins $group]} {
+    set table [twin_table]
+    if {![dict exists $table $group]} {
         return NULL
     }
-    foreach twin [lsort -real -index 0 [dict get $::twins $group]] {
+    foreach twin [lsort -real -index 0 [dict get $table $group]] {
         if {[lindex $twin 0] > $drive} {
             return [lindex $twin 1]
         }
@@ -241,30 +254,64 @@ proc repair_design {args} {
 }
 
 # ----------------------------------------------------------------------------
-# Trunk corridors
+# Trunk runs beside straps
 # ----------------------------------------------------------------------------
 
-# The redrawn trunk guides are one gcell wide. Where a run's strip lay
-# under a supply strap or beside other clock nets, the router of run 21
-# left the strip on M5 (4.5 um beside a trunk buffer under an M7 strap,
-# 2.8 um where a leaf net held the track). Each M6 or M7 run of a clock net
-# about to be routed gets the strips beside it on both trunk layers, so
-# that the router can step aside on M6 and M7.
-proc widen_clock_runs {} {
-    set block [ord::get_db_block]
-    set tech  [ord::get_db_tech]
-    set die   [$block getDieArea]
-    set grid  [[$block getGCellGrid] getGridX]
-    set gcell [expr {[lindex $grid 1] - [lindex $grid 0]}]
-    set m6    [$tech findLayer M6]
-    set m7    [$tech findLayer M7]
+# The redrawn guides move a trunk run beside a strap only when its strip has
+# at most one free track. In run 21 three of the five longest M5 runs lay
+# in M7 strips with two free tracks beside a strap, where the trunk's double
+# spacing and its vias left no room, and the router took M5 under the strap
+# instead (4.5, 3.8 and 1.3 um). Before the first route, every M6 or M7 run
+# of a clock net about to be routed whose strip has fewer than four free
+# tracks moves to the nearest strip with four, joined at both ends on both
+# trunk layers. Guides a gcell wider on every run made it worse (34 nets and
+# 36.6 um on the same route), since the router then wandered lower.
+set free_tracks_needed 4
 
-    set widened 0
+proc strap_keepouts {} {
+    set block  [ord::get_db_block]
+    set straps [dict create 6 {} 7 {}]
+    foreach supply {VDD VSS} {
+        foreach swire [[$block findNet $supply] getSWires] {
+            foreach wire [$swire getWires] {
+                if {[$wire isVia]} {
+                    continue
+                }
+                set layer [$wire getTechLayer]
+                set level [$layer getRoutingLevel]
+                if {$level ni {6 7}} {
+                    continue
+                }
+                set keep [expr {[$layer getSpacing [expr {min([$wire getDX], [$wire getDY])}] [expr {max([$wire getDX], [$wire getDY])}]] + [$layer getWidth] / 2}]
+                dict lappend straps $level [list \
+                    [expr {[$wire xMin] - $keep}] [expr {[$wire yMin] - $keep}] \
+                    [expr {[$wire xMax] + $keep}] [expr {[$wire yMax] + $keep}]]
+            }
+        }
+    }
+    return $straps
+}
+
+proc shift_runs_off_straps {} {
+    set block  [ord::get_db_block]
+    set tech   [ord::get_db_tech]
+    set grid   [[$block getGCellGrid] getGridX]
+    set gcell  [expr {[lindex $grid 1] - [lindex $grid 0]}]
+    set layers [dict create 6 [$tech findLayer M6] 7 [$tech findLayer M7]]
+    set straps [strap_keepouts]
+    set tracks [dict create]
+    foreach level {6 7} {
+        set track_grid [$block findTrackGrid [dict get $layers $level]]
+        dict set tracks $level [expr {$level == 7 ? [$track_grid getGridX] : [$track_grid getGridY]}]
+    }
+    set needed $::free_tracks_needed
+
+    set shifted 0
+    set kept    0
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK" || [$net getWire] ne "NULL"} {
             continue
         }
-        set boxes {}
         foreach guide [$net getGuides] {
             set level [[$guide getLayer] getRoutingLevel]
             set box   [$guide getBox]
@@ -272,33 +319,68 @@ proc widen_clock_runs {} {
             set y1    [$box yMin]
             set x2    [$box xMax]
             set y2    [$box yMax]
-            if {$level == 7 && $y2 - $y1 > $gcell} {
-                set x1 [expr {max([$die xMin], $x1 - $gcell)}]
-                set x2 [expr {min([$die xMax], $x2 + $gcell)}]
-            } elseif {$level == 6 && $x2 - $x1 > $gcell} {
-                set y1 [expr {max([$die yMin], $y1 - $gcell)}]
-                set y2 [expr {min([$die yMax], $y2 + $gcell)}]
-            } else {
+            if {!($level == 7 && $y2 - $y1 > $gcell) && !($level == 6 && $x2 - $x1 > $gcell)} {
                 continue
             }
-            lappend boxes [list $x1 $y1 $x2 $y2]
-        }
-        foreach box $boxes {
-            foreach layer [list $m6 $m7] {
-                odb::dbGuide_create $net $layer $layer [odb::Rect -args {*}$box] 0
+            set level_straps [dict get $straps $level]
+            set level_tracks [dict get $tracks $level]
+            if {[free_tracks $level $x1 $y1 $x2 $y2 $level_straps $level_tracks] >= $needed} {
+                continue
             }
-        }
-        if {[llength $boxes]} {
-            incr widened
+            set moved {}
+            foreach step {1 -1 2 -2 3 -3} {
+                if {$level == 7} {
+                    set candidate [list [expr {$x1 + $step * $gcell}] $y1 [expr {$x2 + $step * $gcell}] $y2]
+                } else {
+                    set candidate [list $x1 [expr {$y1 + $step * $gcell}] $x2 [expr {$y2 + $step * $gcell}]]
+                }
+                if {[free_tracks $level {*}$candidate $level_straps $level_tracks] >= $needed} {
+                    set moved $candidate
+                    break
+                }
+            }
+            if {$moved eq ""} {
+                incr kept
+                continue
+            }
+
+            lassign $moved mx1 my1 mx2 my2
+            set boxes [list [list $level $mx1 $my1 $mx2 $my2]]
+            if {$level == 7} {
+                set low  [expr {min($x1, $mx1)}]
+                set high [expr {max($x2, $mx2)}]
+                foreach y [list $y1 [expr {$y2 - $gcell}]] {
+                    foreach joint {6 7} {
+                        lappend boxes [list $joint $low $y $high [expr {$y + $gcell}]]
+                    }
+                }
+            } else {
+                set low  [expr {min($y1, $my1)}]
+                set high [expr {max($y2, $my2)}]
+                foreach x [list $x1 [expr {$x2 - $gcell}]] {
+                    foreach joint {6 7} {
+                        lappend boxes [list $joint $x $low [expr {$x + $gcell}] $high]
+                    }
+                }
+            }
+            odb::dbGuide_destroy $guide
+            foreach item $boxes {
+                lassign $item joint bx1 by1 bx2 by2
+                set layer [dict get $layers $joint]
+                odb::dbGuide_create $net $layer $layer [odb::Rect -args $bx1 $by1 $bx2 $by2] 0
+            }
+            incr shifted
         }
     }
-    puts "eco: M6 and M7 runs of $widened clock nets widened by a gcell each side"
+    puts "eco: $shifted trunk runs moved to a strip with $needed free tracks, $kept found none within three strips"
 }
 
 rename detailed_route detailed_route_guided
 
 proc detailed_route {args} {
-    widen_clock_runs
+    if {!$::second_round} {
+        shift_runs_off_straps
+    }
     return [detailed_route_guided {*}$args]
 }
 
