@@ -15,7 +15,7 @@ rfd_lane,timed_endpoints,23501
 rfd_lane,wire_length_um,190303
 rfd_top,bench_tile_cycles,1130
 rfd_top,bench_worst_tile_cycles,1132
-rfd_top,cell_area_um2,11308.5
+rfd_top,cell_area_um2,11309.6
 rfd_top,core_area_um2,64481.2
 rfd_top,die_area_um2,64481.2
 rfd_top,excepted_endpoints,997
@@ -23,8 +23,8 @@ rfd_top,exceptions,16
 rfd_top,hold_slack_ns,0.007972
 rfd_top,max_delays_ns,0.943
 rfd_top,period_ns,0.943
-rfd_top,power_mw,158.686
-rfd_top,setup_slack_ns,-0.000658
+rfd_top,power_mw,158.698
+rfd_top,setup_slack_ns,0.003891
 rfd_top,synth_cells,63084
 rfd_top,timed_endpoints,52862
-rfd_top,wire_length_um,540129
+rfd_top,wire_length_um,540302
