@@ -9,12 +9,12 @@ Hamilton-RFD Integration Notes
 
 ``rfd_top`` is the reference-frame decompressor of the video decoder core. It is delivered as one hardened block with four copies of the hardened lane ``rfd_lane`` inside it, built in ASAP7 for 1.06 GHz at SS, 0.63 V and 100 C with 5% OCV and a 7% aging derate. The lane is not a separate deliverable, but its netlist and parasitics are handed off so that the block can be timed flat.
 
-The figures below come from ``make signoff`` of run 21 unless they name another run. It started on commit 712585b and was started again on commit f7f2dcd for the top's final stage. The lane passes every check of its sign-off on commit d165707, and again on commit f7f2dcd. The top's sign-off on commit bde528a fails its slack, electrical and crossings checks (section 12), so the block is not signed off. The hand-off files of section 2 are made from the same final databases on commit bde528a. Figures marked "development" were measured for these notes on the development databases, the routed top of build/flow_th (commit 130d890) with the lane of build/flow_l12, in the hand-off run build/hB/handoff, and were not measured again on run 21.
+The figures below come from the lane of run 21 and the top of run 22 unless they name another run. The lane passes every check of its sign-off on commit d165707, and again on commit 51a11f2. The top's final stage ran in ``make signoff`` on commit 51a11f2, and its sign-off passes every check on commit a02ac13, so the block is signed off at both levels. The hand-off files of section 2 are made from the same final databases on commit 51a11f2. Figures marked "development" were measured for these notes on the development databases, the routed top of build/flow_th (commit 130d890) with the lane of build/flow_l12, in the hand-off run build/hB/handoff, and were not measured again on runs 21 and 22.
 
 2. Hand-off files
 =================
 
-``make handoff -j2`` writes the files given in the following table into build/handoff. The level databases are taken from ``HANDOFF_TOP`` and ``HANDOFF_LANE``, which default to the final results of build/flow and can point at a trial build. Every view is written in an openroad or sta session of its own. A session at the top takes up to 3.9 GB, so at most two run together. The hand-off took 17 minutes, of which each timing view took 8 minutes and each check against flat timing 7.5 minutes.
+``make handoff -j2`` writes the files given in the following table into build/handoff. The level databases are taken from ``HANDOFF_TOP`` and ``HANDOFF_LANE``, which default to the final results of build/flow and can point at a trial build. Every view is written in an openroad or sta session of its own. A session at the top takes up to 3.9 GB, so at most two run together. The hand-off of run 21 took 17 minutes, of which each timing view took 8 minutes and each check against flat timing 7.5 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -177,15 +177,15 @@ The three clocks are mutually asynchronous. Their ports are on the west edge at 
    * - core_clk
      - 0.943 ns
      - 10 ns
-     - 565.0 / 413.1 / 338.0 ps
-     - 468.5 to 633.4 ps
-     - 291.2 to 379.4 ps
+     - 561.1 / 410.5 / 336.0 ps
+     - 464.6 to 628.8 ps
+     - 289.2 to 377.0 ps
    * - fabric_clk
      - 1.000 ns
      - 10 ns
-     - 547.9 / 399.3 / 325.8 ps
-     - 456.4 to 604.5 ps
-     - 282.7 to 355.7 ps
+     - 548.0 / 399.3 / 325.8 ps
+     - 456.7 to 604.7 ps
+     - 282.9 to 355.7 ps
    * - reg_clk
      - 5.000 ns
      - 10 ns
@@ -195,9 +195,9 @@ The three clocks are mutually asynchronous. Their ports are on the west edge at 
 
 The mean arrivals are sign-off's, and the ranges are the rising-edge figures of the hand-off views. The lanes' own insertion delay, 237.8 to 299.7 ps at SS unaged in the lane's view, lies behind their clock pins.
 
-At sign-off the registers on port paths lie within 9.9 ps of the mean for core_clk, 8.9 ps for fabric_clk and 1.9 ps for reg_clk at SS, against limits of 47.2, 50 and 250 ps. The skew among all of the top's own registers is 82.1 ps. The worst clock transition is 40.0 ps at TT, at ``intake/core/header_word[18]``, against the limit of 45 ps.
+At sign-off the registers on port paths lie within 10.1 ps of the mean for core_clk, 9.0 ps for fabric_clk and 1.9 ps for reg_clk at SS, against limits of 47.2, 50 and 250 ps. The skew among all of the top's own registers is 83.1 ps. The worst clock transition is 40.0 ps at TT, at ``intake/core/header_word[18]``, against the limit of 45 ps.
 
-The timing views take an ideal transition at the clock ports, where the chip's tree will give a real one. A transition there delays the block's first clock stage, and every arc with it. At the top, the lanes' clock pins see 20.9 to 28.0 ps at SS aged at sign-off. A lane's scan output comes 6.9 ps later with 30 ps at its clock pin than with none (development).
+The timing views take an ideal transition at the clock ports, where the chip's tree will give a real one. A transition there delays the block's first clock stage, and every arc with it. At the top, the lanes' clock pins see 20.9 to 28.1 ps at SS aged, in the flow's session on the final extraction with the grade's derates. A lane's scan output comes 6.9 ps later with 30 ps at its clock pin than with none (development).
 
 5. Timing views
 ===============
@@ -254,35 +254,35 @@ The ranges of the views' arcs are given for each interface in the following tabl
      - Clock-to-output, SS aged
      - Clock-to-output, FF
    * - ``cmp_*`` inputs
-     - -239.7 to -58.4 ps
-     - 396.9 / 249.1 ps
+     - -239.4 to -57.9 ps
+     - 396.5 / 249.0 ps
      -
      -
    * - ``cmp_ready``, ``cmp_space``
      -
      -
-     - 783.2 to 842.4 ps
-     - 435.6 to 464.5 ps
+     - 783.4 to 842.5 ps
+     - 435.7 to 464.6 ps
    * - ``disp_in_*``
-     - -268.4 to -169.8 ps
-     - 424.4 / 253.6 ps
+     - -271.9 to -174.3 ps
+     - 427.4 / 253.6 ps
      -
      -
    * - ``disp_out_*``
      -
      -
-     - 794.1 to 993.9 ps
-     - 446.9 to 547.5 ps
+     - 794.3 to 993.8 ps
+     - 446.9 to 547.3 ps
    * - ``pix_ready``
-     - -86.0 to -66.7 ps
-     - 397.9 / 247.8 ps
+     - -82.2 to -62.9 ps
+     - 393.5 / 245.5 ps
      -
      -
    * - ``pix_*`` outputs
      -
      -
-     - 827.6 to 1,102.5 ps
-     - 466.9 to 622.5 ps
+     - 823.1 to 1,098.0 ps
+     - 464.5 to 620.2 ps
    * - ``reg_*`` inputs
      - 61.1 to 242.5 ps
      - 2.1 / 9.2 ps
@@ -296,10 +296,10 @@ The ranges of the views' arcs are given for each interface in the following tabl
    * - ``scan_out``
      -
      -
-     - 927.7 to 1,041.1 ps
-     - 520.0 to 610.5 ps
+     - 923.1 to 1,034.6 ps
+     - 517.7 to 607.4 ps
 
-Hold is the greatest over the interface's inputs, and clock-to-output is read at 5 fF. The ``pix_*`` and ``scan_out`` figures exceed the core period because they count from the clock port, and the block's registers take core_clk about 565 ps after it at SS. Only four bits of ``reg_wdata`` reach a register, so the view has arcs for those alone.
+Hold is the greatest over the interface's inputs, and clock-to-output is read at 5 fF. The ``pix_*`` and ``scan_out`` figures exceed the core period because they count from the clock port, and the block's registers take core_clk about 561 ps after it at SS. Only four bits of ``reg_wdata`` reach a register, so the view has arcs for those alone.
 
 6. Resets
 =========
@@ -367,7 +367,7 @@ VDD      1.093%            0.298%            1.391%          2%
 VSS      1.436%            0.316%            1.752%          2%
 =======  ================  ================  ==============  =======
 
-Both levels' figures come from ``make signoff`` of run 21. The top's analysis assumes a bump array at a 40 um pitch over the block, 7 columns by 5 rows, centred on the die, with VDD and VSS in a chessboard, 18 VDD bumps and 17 VSS bumps. Each bump feeds its net over a 16 um pad on M9, given as source points every 2 um along each M9 strap of its net under the pad, 324 points for VDD and 306 for VSS. The top's mesh has M8 and M9 straps 1.6 um wide at an 8 um pitch. A chip that feeds the block with fewer bumps, or through a smaller pad, must analyse the drop again, because M9 is thin and the top's share has 0.16% left on VSS.
+The top's figures come from its sign-off of run 22 and the lane's from ``make signoff`` of run 21. The top's analysis assumes a bump array at a 40 um pitch over the block, 7 columns by 5 rows, centred on the die, with VDD and VSS in a chessboard, 18 VDD bumps and 17 VSS bumps. Each bump feeds its net over a 16 um pad on M9, given as source points every 2 um along each M9 strap of its net under the pad, 324 points for VDD and 306 for VSS. The top's mesh has M8 and M9 straps 1.6 um wide at an 8 um pitch. A chip that feeds the block with fewer bumps, or through a smaller pad, must analyse the drop again, because M9 is thin and the top's share has 0.16% left on VSS.
 
 11. Estimates
 =============
@@ -385,9 +385,8 @@ The fakeram GDS cells are empty, so rfd_top.gds holds no SRAM layout. The chip m
 
 The following items are open.
 
-- The block is not signed off. At SS in the functional mode the top misses setup by 0.7 ps on one path, from ``disp_in_data[16]`` into the pass-through stage, at sign-off (0.66 ps) and in flat timing. Two pins exceed the slew limit of 75 ps at SS, ``place37310/A`` with 92.3 ps and ``wire58143/Y`` with 84.4 ps. Seven crossings of the shift mode had no entry in that sign-off run, two from the reg_clk reset synchronizer into the handshake's core_clk synchronizer and five from lockup latches into the lanes' scan inputs. Their entries now name the shift mode too, and crossings passes with them on the same databases. The scan outputs, which missed setup in run 19, pass with 9.8 ps at worst, at ``scan_out[5]``.
-- Clock trunk wire leaves M6 and M7 outside pin access in 28 of 242 trunk nets at the top, 20.6 um in all, and in 12 of 150 at the lane, 11.4 um (clock_layers_rfd_top.txt, clock_layers_rfd_lane.txt).
-- Figures marked "development" were not measured again on run 21.
+- Clock trunk wire leaves M6 and M7 outside pin access in 25 of 242 trunk nets at the top, 10.9 um in all, and in 12 of 150 at the lane, 11.4 um (clock_layers_rfd_top.txt, clock_layers_rfd_lane.txt).
+- Figures marked "development" were not measured again on runs 21 and 22.
 - The views take an ideal transition at the clock ports (section 4).
 - In the top's GDS every shape of the library cells that the lane also uses stands twice, since the lane's GDS was merged with its own copies of those cells. The shapes are identical, and drc and lvs pass on the GDS.
 - The M9 supply straps end 9 nm past the south and north edges, in the GDS and in the abstract's supply pins, 74 rectangles in all. On the final top, from which the GDS is written, 54 VSS shapes on M1, M2, M3 and M5, most of them straps in the central column, also end up to 23 nm past the north edge, and the abstract leaves them out of its pins. The abstract's obstructions are cut back to the outline.

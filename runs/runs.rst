@@ -728,6 +728,22 @@ Each run that decided something is listed in the following table. Timing is the 
      - n/a
      - 0
      - 11,308.5
+   * - rfd_top, run 22, ECO with wider trunk guides and an empty sizing table (6ec28bf)
+     - ECO
+     - +5.1
+     - 0
+     - -0.1
+     - n/a
+     - 0
+     - not read
+   * - rfd_top, run 22, ECO with trunk runs off straps and sizing (51a11f2)
+     - ECO
+     - +5.7
+     - 0
+     - +2.8
+     - n/a
+     - 0
+     - 11,396.1
 
 The sign-off function and CI runs are given in the following table.
 
@@ -852,6 +868,11 @@ make signoff, top          f7f2dcd         SIGNOFF FAIL, 27 passed: setup -0.66 
 rfd_top_cross21            d4d1e8a         crossings passes alone with the shift-mode entries
 make handoff               bde528a         Liberty check passes at SS aged and FF, 4,380 arcs, 3.11 ps worst
 CI at ba35291              ba35291         CI PASS in 12.3 min, clean clone, empty HOME
+make signoff, top          51a11f2         SIGNOFF FAIL on the three pending rows that nothing fails under any more
+make signoff-top           a02ac13         SIGNOFF PASS, 30 passed, setup +3.9 ps, slew 71.2 ps
+make own-top               a02ac13         flat timing 6 of 6, clock layers 25 of 242 and 10.9 um
+make handoff               51a11f2         Liberty check passes at SS aged and FF, 4,380 arcs, 3.11 ps worst
+CI at a02ac13              a02ac13         CI PASS in 11.2 min beside the top's sign-off, clean clone, empty HOME
 =========================  ==============  ==================================================
 
 The records are these.
@@ -877,3 +898,4 @@ The records are these.
 - runs/19_make_signoff_and_release.rst: the first whole make signoff run, the east lanes' scan outputs, the release runs and the hand-off views.
 - runs/20_top_on_scan_output_budget.rst: make signoff with the lane's scan-output budget, flat hand-off views, the surviving top mutant and the bench's requeue fault.
 - runs/21_merge_count_scan_enable_rebuild.rst: the merge's tile count, scan_en timed in the shift mode, the SLVT share on the final databases, and both levels built again.
+- runs/22_top_eco_sizing_trunk_strips.rst: the top's ECO sizes cells on the extraction and moves trunk runs off straps, and the top's sign-off passes.
