@@ -10,6 +10,7 @@ The build folder held the databases of run 21, and the stamps kept every stage o
 - On commit 6ec28bf the final stage ran from 17:35 to 18:25. Its second round sized nothing (section 3) and its trunk guides were wider (section 4). The run was stopped once the stage had ended, and its final database was kept for the clock-layer check.
 - On commit 51a11f2 the final stage ran from 18:30 to 19:38, and the top's sign-off and own checks followed. The lane's sign-off and own checks ran beside the final stage, on the lane's kept results. The top's sign-off failed only on the three pending rows that the new layout no longer needs, and it was stopped.
 - On commit a02ac13, which removes those rows, ``make signoff-top`` and ``make own-top`` ran on the same databases from 19:56. ``make handoff -j2`` ran on them from 19:39 to 19:50, beside the sign-off of commit 51a11f2.
+- On commit adfb465, which records the top's figures, the release runs (``signoff run --release``) of both levels ran from 20:32, the lane's with four threads and the top's with eight.
 
 2. Transition at two pins
 =========================
@@ -48,7 +49,7 @@ The swap round read setup +1.5 ps and hold +2.8 ps on the second round's extract
 6. Sign-off and own checks of the top
 =====================================
 
-The top passed every check of its sign-off on commit a02ac13 (SIGNOFF PASS, 30 passed). Setup is +3.9 ps at SS, from ``disp_in_data[233]`` into the pass-through stage, and the scan outputs pass by 12.2 ps. Hold is +8.0 ps at FF. In the shift mode the worst setup path starts at ``scan_en``, +2.229 ns at SS. The worst slew is 71.2 ps at SS, at ``fit_engine/_43671_/A1``. Crossings passes with the shift-mode entries. Clock slew is 40.0 ps at TT, port skew 10.1 ps at SS, drop 1.09% on VDD and 1.44% on VSS, and power 158.7 mW at TT (both estimates). Mutants catch 30 of 30 and 19 of 20 control mutants, with survivor 98 as before. The sign-off on commit 51a11f2, with the same databases, had failed only on the three pending rows for setup and slew, which nothing failed under any more.
+The top passed every check of its sign-off on commit a02ac13 (SIGNOFF PASS, 30 passed). Setup is +3.9 ps at SS, from ``disp_in_data[233]`` into the pass-through stage, and the scan outputs pass by 12.2 ps. Hold is +8.0 ps at FF. In the shift mode the worst setup path starts at ``scan_en``, +2.229 ns at SS. The worst slew is 71.2 ps at SS, at ``fit_engine/_43671_/A1``. Crossings passes with the shift-mode entries. Clock slew is 40.0 ps at TT, port skew 10.1 ps at SS, drop 1.09% on VDD and 1.44% on VSS, and power 158.7 mW at TT (both estimates). Mutants catch 30 of 30 and 19 of 20 control mutants, with survivor 98 as before. The sign-off on commit 51a11f2, with the same databases, had failed only on the three pending rows for setup and slew, which nothing failed under any more. The release runs pass at both levels (SIGNOFF PASS, 29 passed at the lane and 31 at the top, the record included).
 
 The own checks ran on the same databases. The scan shift passes all 16 chains with the lanes' netlists in 1,852 cycles. The scan-path check passes with 10,041 scan enable pins. The floorplan check passes with 52.0% utilization and an SLVT share of 2.1% over all final levels (5,270 of 255,113 cells). Flat timing passes all six runs, with setup +3.6 ps at SS and hold +8.0 ps at FF. The clock-layer check fails with 25 of 242 trunk nets and 10.9 um (section 4).
 
@@ -71,6 +72,8 @@ The tool's lines are given below::
     slack setup/func/SS pass 0.003891 ns (at least 0), disp_in_data[233] to passthrough/disp_out_data[233]$_DFF_P_/D
     electrical slew/func/SS pass 0 pins over; worst fit_engine/_43671_/A1 0.07119 ns (at most 0.075)
     SIGNOFF PASS rfd_top: 30 passed; not applicable: frozen, antenna, rebuilt, record
+    SIGNOFF PASS rfd_top: 31 passed; not applicable: frozen, antenna, rebuilt                                  (release run)
+    SIGNOFF PASS rfd_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, goals                  (release run)
     FAIL  clock-layers   25 of 242 trunk nets leave M6 and M7 beyond pin access, 0 clock nets unrouted
     PASS  flat                 6 of 6 runs pass
     PASS  liberty/slow     4380 arcs within the tolerance; worst setup +0.00 ps, hold -0.00 ps, clock-to-output -3.11 ps, insertion -0.00 ps

@@ -873,6 +873,9 @@ make signoff-top           a02ac13         SIGNOFF PASS, 30 passed, setup +3.9 p
 make own-top               a02ac13         flat timing 6 of 6, clock layers 25 of 242 and 10.9 um
 make handoff               51a11f2         Liberty check passes at SS aged and FF, 4,380 arcs, 3.11 ps worst
 CI at a02ac13              a02ac13         CI PASS in 11.2 min beside the top's sign-off, clean clone, empty HOME
+release run, lane          adfb465         SIGNOFF PASS, 29 passed, with the release bars and the record
+release run, top           adfb465         SIGNOFF PASS, 31 passed, with the release bars and the record
+CI at 4367b7a              4367b7a         CI PASS in 9.6 min beside the top's release run, clean clone, empty HOME
 =========================  ==============  ==================================================
 
 The records are these.
