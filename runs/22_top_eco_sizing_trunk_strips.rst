@@ -31,7 +31,7 @@ On commit 6ec28bf the second round's table of stronger cells was built when the 
 4. Clock trunks below M6
 ========================
 
-In run 21 the three longest of the 28 trunk nets that left M6 and M7 were vertical M5 runs in M7 strips that lie beside a strap pair. The redrawn guides move a run beside a strap when its strip of gcells keeps at most one free track, and these strips kept two. The trunk's vias and double spacing left no room there, and the router took M5 under the strap: 4.5 um on ``clknet_1_0_1_fabric_clk``, 3.8 um on ``clknet_5_6_0_core_clk_regs`` and 1.3 um on ``clknet_1_0_0_fabric_clk``, each under the VDD M7 strap at x = 152.6 to 153.1 um or 131.2 to 131.8 um.
+In run 21 the three longest of the 28 trunk nets that left M6 and M7 were vertical M5 runs in M7 strips that lie beside a strap pair. The redrawn guides move a run beside a strap when its strip of gcells keeps at most one free track, and these strips kept two. The router used neither track, and took M5 under the strap instead: 4.5 um on ``clknet_1_0_1_fabric_clk``, 3.8 um on ``clknet_5_6_0_core_clk_regs`` and 1.3 um on ``clknet_1_0_0_fabric_clk``, each under the VDD M7 strap at x = 152.6 to 153.1 um or 131.2 to 131.8 um.
 
 The first attempt, on commit 6ec28bf, widened every M6 and M7 run of a trunk net by one gcell on each side, on both trunk layers. The router then wandered lower, and the check read 34 of 242 trunk nets and 36.6 um. Those guides were taken out.
 
@@ -42,7 +42,7 @@ The top's ECO now moves, before its first route, every M6 or M7 run of a trunk n
 
 The first round was that of run 21 up to its route, with the listed flop moved one site, and it moved the 171 trunk runs of section 4. Its route went from 2,717 violations after the first pass through 341, 252 and 26 to none, in 22 min 35 s at 30.1 GB.
 
-The second round read setup -30.5 ps and hold +2.8 ps on the first round's extraction, and found 23 pins at or over 71.25 ps behind 15 drivers. Fourteen drivers grew by one step, and ``place37311``, the BUFx10 of run 21's long net, grew in four steps to a BUFx24. ``fit_engine/_33966_`` (AOI21x1) has no stronger cell of its own function and stayed at 72.7 ps. The round then grew 99 cells on the paths of 26 endpoints under 10 ps. On the pass-through inputs each endpoint gained 20 to 34 ps, mostly by growing the hold buffers of the path from BUFx2 to BUFx3. The round ended at setup +0.1 ps in its own view, at ``scan_out[6]``, whose path has no cell left to grow, with hold unchanged. Its route took 203 nets from 1,114 violations after the first pass to none in 15 min 25 s.
+The second round read setup -30.5 ps and hold +2.8 ps on the first round's extraction, and found 23 pins at or over 71.25 ps behind 15 drivers. Fourteen drivers grew by one step, and ``place37311``, the BUFx10 of run 21's long net, grew in four steps to a BUFx24. ``fit_engine/_33966_`` (AOI21x1) has no stronger cell of its own function and stayed at 72.7 ps. The round then grew 99 cells on the paths of 26 endpoints under 10 ps. On the pass-through inputs each endpoint gained 20 to 34 ps, mostly by growing the hold buffers of the path from BUFx2 to BUFx3. The round ended at setup +0.1 ps in its own view, at ``scan_out[6]``, whose path no growth improved, with hold unchanged. Its route took 203 nets from 1,114 violations after the first pass to none in 15 min 25 s.
 
 The swap round read setup +1.5 ps and hold +2.8 ps on the second round's extraction. With its margin in ps it swapped 4 cells, to +5.7 ps, and one driver for slew, after which no pin was at or over 71.25 ps. On commit 6ec28bf, where the second round had sized nothing, the same round began at -31.0 ps and ended at +5.1 ps after 103 swaps, with one pin left at 73.7 ps and hold at -0.1 ps in the flow's view.
 

@@ -105,16 +105,13 @@ proc drives_clock_net {inst} {
 # Second round
 # ----------------------------------------------------------------------------
 
-# The common second round reads the first round's extraction and calls the
-# resizer's slew repair. That repair splits a long net with a new buffer
-# whose nets have no parasitics yet, so it sized the buffers of run 21 for
-# their pin loads alone. One BUFx2 took over 60 um of a net that a BUFx10
-# had driven at 73 ps, and sign-off read 92.3 ps at its end. Here no net is
-# split. The driver of each pin within 5% of the limit on the extraction
-# moves up one drive strength at a time until its net is inside it, and
-# cells on setup paths under 10 ps grow where that helps their endpoint.
-# Every wire keeps the parasitics that it was extracted with, so each step
-# is timed on the real net. Slews, slacks and targets are in the SDC's
+# The resizer's slew repair splits a long net with a new buffer whose nets
+# have no parasitics yet (EST-0027), and so sizes that buffer for its pin
+# load alone. This round splits no net. The driver of each pin within 5% of
+# the limit on the extraction moves up one drive strength at a time until
+# its net is inside it, and cells on setup paths under 10 ps grow where that
+# helps their endpoint. Every wire keeps its extracted parasitics, so each
+# step is timed on the real net. Slews, slacks and targets are in the SDC's
 # unit, ps, and sta::worst_slack_cmd gives seconds.
 set slew_target  [expr {0.95 * 75.0}]
 set setup_target 10.0
@@ -258,14 +255,12 @@ proc repair_design {args} {
 # ----------------------------------------------------------------------------
 
 # The redrawn guides move a trunk run beside a strap only when its strip has
-# at most one free track. In run 21 three of the five longest M5 runs lay
-# in M7 strips with two free tracks beside a strap, where the trunk's double
-# spacing and its vias left no room, and the router took M5 under the strap
-# instead (4.5, 3.8 and 1.3 um). Before the first route, every M6 or M7 run
-# of a clock net about to be routed whose strip has fewer than four free
-# tracks moves to the nearest strip with four, joined at both ends on both
-# trunk layers. Guides a gcell wider on every run made it worse (34 nets and
-# 36.6 um on the same route), since the router then wandered lower.
+# at most one free track, and the router left strips with two free tracks
+# beside an M7 strap for M5 under it. Before the first route, every M6 or
+# M7 run of a clock net about to be routed whose strip has fewer than four
+# free tracks moves to the nearest strip with four, joined at both ends on
+# both trunk layers. Guides a gcell wider on every run let the router drop
+# lower instead.
 set free_tracks_needed 4
 
 proc strap_keepouts {} {

@@ -3,13 +3,11 @@
 # Top ECO with cells moved aside for pin access
 # ============================================================================
 
-# In run 20 the top's ECO stopped on pins without access point (DRT-1231),
-# the SI pin of fit_engine/divide_divisor[7][22] and the SE pin of
-# merge/lane_buffer[3].present.input_beat[38], beside the new buffers of the
-# slew repair. Routing their nets again does not help, since the cells
-# beside them block the pins. A route started again after such a stop kept
-# about 1,800 violations that it could not repair, even with the wires of
-# the stopped route taken off, so no route is started again here.
+# The ECO's route can stop on a pin without access point (DRT-1231) beside
+# the slew repair's new buffers, where the cells beside it block the pin and
+# routing its net again does not help. A route started again after such a
+# stop could not repair about 1,800 violations, even with the stopped
+# route's wires taken off, so no route is started again here.
 #
 # The cells listed in eco_pin_access.txt move aside through the legalizer,
 # with every other cell locked, just before the first round's detailed

@@ -4,10 +4,9 @@
 # ============================================================================
 
 # The common swap round passes its 5 ps margin to find_timing_paths in
-# seconds, where the command takes the SDC's unit, ps. It therefore took up
-# only failing endpoints, and left the top of run 21 at +1.5 ps in the
-# flow's view and -0.66 ps at sign-off. The lane's signed-off results were
-# made so and stay. At the top the margin reaches the command in ps.
+# seconds, where the command takes the SDC's unit, ps, so it takes up only
+# failing endpoints. The lane's results are made so. At the top the margin
+# reaches the command in ps.
 rename find_timing_paths find_timing_paths_in_ps
 
 proc find_timing_paths {args} {
