@@ -11,6 +11,7 @@ The build folder held the databases of run 21, and the stamps kept every stage o
 - On commit 51a11f2 the final stage ran from 18:30 to 19:38, and the top's sign-off and own checks followed. The lane's sign-off and own checks ran beside the final stage, on the lane's kept results. The top's sign-off failed only on the three pending rows that the new layout no longer needs, and it was stopped.
 - On commit a02ac13, which removes those rows, ``make signoff-top`` and ``make own-top`` ran on the same databases from 19:56. ``make handoff -j2`` ran on them from 19:39 to 19:50, beside the sign-off of commit 51a11f2.
 - On commit adfb465, which records the top's figures, the release runs (``signoff run --release``) of both levels ran from 20:32, the lane's with four threads and the top's with eight.
+- On commit 16b7e13, whose top ECO scripts differ from those of commit 51a11f2 in their comments alone, ``make top NUM_CORES=8`` ran the final stage again from 21:13 to 22:16. It wrote the same DEF and netlist, byte for byte, and the same GDS records but for the dates in their headers, so the results above stand for it.
 
 2. Transition at two pins
 =========================

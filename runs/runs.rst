@@ -876,6 +876,7 @@ CI at a02ac13              a02ac13         CI PASS in 11.2 min beside the top's 
 release run, lane          adfb465         SIGNOFF PASS, 29 passed, with the release bars and the record
 release run, top           adfb465         SIGNOFF PASS, 31 passed, with the release bars and the record
 CI at 4367b7a              4367b7a         CI PASS in 9.6 min beside the top's release run, clean clone, empty HOME
+make top, final stage      16b7e13         same DEF and netlist as on 51a11f2, same GDS but for its dates
 =========================  ==============  ==================================================
 
 The records are these.
