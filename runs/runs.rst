@@ -877,6 +877,7 @@ release run, lane          adfb465         SIGNOFF PASS, 29 passed, with the rel
 release run, top           adfb465         SIGNOFF PASS, 31 passed, with the release bars and the record
 CI at 4367b7a              4367b7a         CI PASS in 9.6 min beside the top's release run, clean clone, empty HOME
 make top, final stage      16b7e13         same DEF and netlist as on 51a11f2, same GDS but for its dates
+CI at 6fd573a              6fd573a         CI PASS in 15.0 min, clean clone, empty HOME
 =========================  ==============  ==================================================
 
 The records are these.
