@@ -110,3 +110,4 @@ Top final stage                   1 h 13 min                  1 h 8 min
 - The second round does not split nets. A pin whose driver has no stronger cell of its own function and which the swap round cannot take under the margin would stay. In this run one such driver (AOI21x1, 72.7 ps on the first round's extraction) went under the margin in the swap round.
 - The sizing rounds let hold fall to where it stood before them in the flow's view (+2.8 ps). Sign-off reads +8.0 ps at FF.
 - The layout of commit 6ec28bf was not signed off. Its clock-layer figure and the ECO lines above are from its final stage.
+- The top's ECO moves trunk runs off straps in a second pass after the common guide redraw, which keeps its own one-track test, and it builds the strap keep-outs, the clock-driver test and the slow-pin search again in flow/rfd_top/eco.tcl. The common scripts hold the same code, but they are inputs of the lane's stages and of the top's route, and changing them would build both levels again. One test in flow/common/clock_guides.tcl, with one copy of each piece, belongs to the next rebuild of both levels.
