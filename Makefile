@@ -84,7 +84,7 @@ CTS_INPUTS       = $(COMMON_INPUTS) $(wildcard flow/$(LEVEL)/clock_tree.tcl) $(a
 ROUTE_INPUTS     = $(COMMON_INPUTS) $(wildcard flow/$(LEVEL)/global_route.tcl) \
                    $(addprefix flow/common/,post_global_route.tcl clock_guides.tcl)
 FINAL_INPUTS     = $(COMMON_INPUTS) $(wildcard flow/$(LEVEL)/eco*) $(addprefix flow/common/, \
-                   eco.tcl eco_timing.tcl repeaters.tcl clock_guides.tcl)
+                   eco.tcl eco_timing.tcl repeaters.tcl clock_guides.tcl clock_slew.tcl)
 VIEW_INPUTS      = $(COMMON_INPUTS) flow/common/views.tcl
 
 # Placement hooks that one level alone sources
@@ -149,11 +149,11 @@ views:
 # ----------------------------------------------------------------------------
 
 # Slew and clock-layer repair on 5_route.odb, which it rewrites, the final
-# report, a second slew repair on its extraction, the final report, then
-# setup and slew repair by cell swap on the new extraction, and the final
-# report and GDS. The top wraps the common ECO scripts with its pin-access
-# moves, wider trunk guides, a second round that sizes cells, and the swap
-# round's margin in ps.
+# report, a second slew repair on its extraction, clock nets included, the
+# final report, then setup, slew and clock slew repair by cell swap on the
+# new extraction, and the final report and GDS. The top wraps the common ECO
+# scripts with its pin-access moves, trunk runs moved off straps, a second
+# round that sizes cells, and the swap round's margin in ps.
 ECO_SCRIPT        = $(CURDIR)/$(or $(wildcard flow/$(LEVEL)/eco.tcl),flow/common/eco.tcl)
 ECO_TIMING_SCRIPT = $(CURDIR)/$(or $(wildcard flow/$(LEVEL)/eco_timing.tcl),flow/common/eco_timing.tcl)
 
@@ -191,7 +191,7 @@ LANE_FINAL = build/flow/rfd_lane/results/asap7/rfd_lane/base/6_final.odb
 TOP_FINAL  = build/flow/rfd_top/results/asap7/rfd_top/base/6_final.odb
 CHECK_LOGS = build/logs
 
-.PHONY: signoff signoff-lane signoff-top own-lane own-top flat-timing
+.PHONY: signoff signoff-lane signoff-top own-lane own-top clock-slew-top flat-timing
 signoff:
 	$(MAKE) lane NUM_CORES=$(SIGNOFF_CORES)
 	mkdir -p $(CHECK_LOGS)
@@ -204,6 +204,7 @@ signoff:
 	$(MAKE) signoff-top || status=1; \
 	wait $$side || status=1; \
 	cat $(CHECK_LOGS)/own_rfd_top.log; \
+	$(MAKE) clock-slew-top || status=1; \
 	exit $$status
 
 signoff-lane:
@@ -219,7 +220,12 @@ own-lane:
 	ROUTED_DATABASE=$(LANE_FINAL) openroad -no_init -exit scripts/check_clock_layers.tcl || status=1; \
 	SCAN_CHAINS_EXPECTED=1 LEVEL=rfd_lane SLVT_DATABASE=$(LANE_FINAL) \
 	    openroad -no_init -exit scripts/check_floorplan.tcl || status=1; \
+	LEVEL=rfd_lane sta -no_init -exit scripts/check_clock_slew.tcl || status=1; \
 	exit $$status
+
+# Reads the top's sign-off extractions, so it follows the top's sign-off
+clock-slew-top:
+	LEVEL=rfd_top sta -no_init -exit scripts/check_clock_slew.tcl
 
 own-top:
 	status=0; \

@@ -57,10 +57,18 @@ ci-flow:
 # Own checks
 # ----------------------------------------------------------------------------
 
-# The placed-level check must fail on a lane with a loose supply pin
+# The placed-level check must fail on a lane with a loose supply pin, and
+# the clock slew check on one BUFx2 that clocks 48 flops
 ci-own: ci-flow
 	mkdir -p $(CI)/own
 	PLACED_GOOD=$(LANE_PLACED) PLACED_BAD=$(CI)/own/supply_loose.odb \
 	    openroad -no_init -exit tests/cases/own_checks/placed_supply_loose.tcl
 	! PLACED_DATABASE=$(CI)/own/supply_loose.odb openroad -no_init -exit scripts/check_placed.tcl
 	SCAN_CHAINS_EXPECTED=1 LEVEL=rfd_lane openroad -no_init -exit scripts/check_floorplan.tcl
+	LEVEL=rfd_lane CLOCK_SLEW_WORK=$(CI)/own/clock_slew_weak \
+	    CLOCK_SLEW_NETLIST=tests/cases/own_checks/clock_slew_weak.v CLOCK_SLEW_SPEF=none \
+	    CLOCK_SLEW_SDC=tests/cases/own_checks/clock_slew_weak.sdc CLOCK_SLEW_DESIGN=clock_slew_weak \
+	    sta -no_init -exit scripts/check_clock_slew.tcl > $(CI)/own/clock_slew_weak.log 2>&1; \
+	    test $$? -ne 0
+	test $$(grep -cE '^FAIL +clock-slew/rfd_lane/[a-z]+/[a-z]+ +49 of 50 clock pins over [0-9.]+ ps, worst flop_[0-9]+/CLK' \
+	    $(CI)/own/clock_slew_weak.log) -eq 6

@@ -384,5 +384,34 @@ else
     done
 fi
 
+# ----------------------------------------------------------------------------
+# Clock slew
+# ----------------------------------------------------------------------------
+
+# The levels as sign-off or the final stage left them, then one BUFx2 that
+# clocks 48 flops, whose flop clock pins must be named over the limit at
+# every corner
+for level in $levels; do
+    log=$work/good_clock_slew_$level.log
+    if LEVEL=$level CLOCK_SLEW_WORK=$work/good_clock_slew_$level \
+        sta -no_init -exit scripts/check_clock_slew.tcl > "$log" 2>&1; then
+        echo "OK    good clock slew $level: $(grep -E '^PASS +clock-slew/[a-z_]+ ' "$log")"
+    else
+        miss "good clock slew $level: check fails ($log)"
+    fi
+done
+
+log=$work/clock_slew_weak.log
+LEVEL=rfd_lane CLOCK_SLEW_WORK=$work/clock_slew_weak CLOCK_SLEW_NETLIST=$cases/clock_slew_weak.v \
+    CLOCK_SLEW_SPEF=none CLOCK_SLEW_SDC=$cases/clock_slew_weak.sdc CLOCK_SLEW_DESIGN=clock_slew_weak \
+    sta -no_init -exit scripts/check_clock_slew.tcl > "$log" 2>&1
+status=$?
+caught=$(grep -cE '^FAIL +clock-slew/rfd_lane/[a-z]+/[a-z]+ +49 of 50 clock pins over [0-9.]+ ps, worst flop_[0-9]+/CLK' "$log")
+if [ $status -ne 0 ] && [ "$caught" -eq 6 ]; then
+    echo "OK    clock_slew_weak: $(grep -m1 -E '^FAIL +clock-slew/rfd_lane/func/slow ' "$log")"
+else
+    miss "clock_slew_weak: expected 6 runs with the flops over the limit, got $caught, status $status ($log)"
+fi
+
 echo "$misses misses"
 [ $misses -eq 0 ]

@@ -176,6 +176,11 @@ foreach bterm [$block getBTerms] {
 # The lane of run 16 still left one buffer's net at 75.66 ps at SS, which the
 # estimate had read under the margin. The second round reads the first
 # round's extraction and repairs to 5% under the limit.
+#
+# Clock nets, which the resizer leaves alone, are repaired in both rounds to
+# 5% under the grade's clock-path limit (clock_slew.tcl).
+source [file join [file dirname [info script]] clock_slew.tcl]
+
 if {$second_round} {
     read_spef $::env(ECO_SPEF)
     repair_design -slew_margin 5
@@ -183,6 +188,7 @@ if {$second_round} {
     estimate_parasitics -placement
     repair_design -slew_margin 25
 }
+repair_clock_slew $clock_slew_target [expr {!$second_round}]
 
 # Only moved, new and resized cells are legalized, so that a neighbour
 # pushed aside does not send its nets, clock nets among them, to be routed

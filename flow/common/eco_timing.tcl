@@ -167,6 +167,51 @@ foreach pin [get_pins -hierarchical *] {
     }
 }
 
+# ----------------------------------------------------------------------------
+# Clock slew
+# ----------------------------------------------------------------------------
+
+# A clock pin still within 5% of the grade's 45 ps on this extraction gets
+# its driver one threshold step faster, which keeps the footprint and the
+# wires. Such a swap moves the skew behind that driver, so it is taken back
+# when setup or hold falls under where it began.
+source [file join [file dirname [info script]] clock_slew.tcl]
+
+set setup_floor [expr {min(0.0, [sta::worst_slack_cmd max])}]
+set swapped_for_clock 0
+for {set round 1} {$round <= 3} {incr round} {
+    set nets [slow_clock_nets $clock_slew_target]
+    puts [format "eco: clock round %d, %d nets at or over %.2f ps" $round [llength $nets] $clock_slew_target]
+
+    set swapped 0
+    foreach item $nets {
+        lassign $item net slew
+        set inst   [[net_driver $net] getInst]
+        set master [$inst getMaster]
+        set twin   [faster_twin $master]
+        if {$twin eq "NULL"} {
+            continue
+        }
+        $inst swapMaster $twin
+        if {[sta::worst_slack_cmd min] < $hold_floor || [sta::worst_slack_cmd max] < $setup_floor} {
+            $inst swapMaster $master
+            continue
+        }
+        puts [format "eco: %s %s to %s, %s at %.2f ps" [$inst getName] [$master getName] \
+            [$twin getName] [$net getName] $slew]
+        incr swapped
+    }
+    incr swapped_for_clock $swapped
+    if {!$swapped} {
+        break
+    }
+}
+puts "eco: $swapped_for_clock clock drivers swapped for slew"
+
+foreach pin [slow_clock_pins $clock_slew_target] {
+    puts [format "eco: clock slew %.2f ps at %s" [get_property $pin slew_max] [get_full_name $pin]]
+}
+
 report_worst_slack -max
 report_worst_slack -min
 check_placement -verbose

@@ -4,93 +4,19 @@
 # ============================================================================
 
 # The top runs the common ECO through eco_pin_access.tcl. The second
-# round's slew repair is replaced here and the first round's trunk guides
-# are moved off the straps, only at the top, since the lane's results stand
-# signed off.
+# round's slew repair of data nets is replaced here by sizing, and the
+# trunk runs of clock nets about to be routed move off the straps, at the
+# top only.
 
 set top_flow_dir [file dirname [file normalize [info script]]]
 set second_round [expr {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""}]
 
 # ----------------------------------------------------------------------------
-# Stronger twins
+# Clock drivers
 # ----------------------------------------------------------------------------
 
-# Drive of a cell from its name, BUFx2 2, NAND2x1p5 1.5, BUFx6f 6.5
-proc cell_drive {name} {
-    if {![regexp {^(.*?)x(\d+)(p(\d+))?(f?)_ASAP7_75t_(R|L|SL)$} $name unused stem whole unused fraction fast flavor]} {
-        return ""
-    }
-    set drive [expr {double($whole)}]
-    if {$fraction ne ""} {
-        set drive [expr {$drive + double("0.$fraction")}]
-    }
-    if {$fast ne ""} {
-        set drive [expr {$drive + 0.5}]
-    }
-    return [list $stem $flavor $drive]
-}
-
-proc pin_names {master} {
-    set names {}
-    foreach mterm [$master getMTerms] {
-        lappend names [$mterm getName]
-    }
-    return [lsort $names]
-}
-
-proc barred {name} {
-    foreach pattern $::env(DONT_USE_CELLS) {
-        if {[string match $pattern $name]} {
-            return 1
-        }
-    }
-    return 0
-}
-
-# Combinational cells of one function and flavour, weakest first. The table
-# is built at its first use, since this script is read before the design
-# and its libraries are loaded.
-proc twin_table {} {
-    if {[info exists ::twins]} {
-        return $::twins
-    }
-    set ::twins [dict create]
-    foreach lib [[ord::get_db] getLibs] {
-        foreach master [$lib getMasters] {
-            set name [$master getName]
-            set key  [cell_drive $name]
-            if {$key eq "" || [barred $name] || [$master findMTerm CLK] ne "NULL" || ![$master isCore]} {
-                continue
-            }
-            lassign $key stem flavor drive
-            dict lappend ::twins [list $stem $flavor [pin_names $master]] [list $drive $master]
-        }
-    }
-    if {[dict size $::twins] == 0} {
-        error "eco: no cell of the libraries has a stronger twin"
-    }
-    return $::twins
-}
-
-proc stronger_twin {master} {
-    set key [cell_drive [$master getName]]
-    if {$key eq ""} {
-        return NULL
-    }
-    lassign $key stem flavor drive
-    set group [list $stem $flavor [pin_names $master]]
-    set table [twin_table]
-    if {![dict exists $table $group]} {
-        return NULL
-    }
-    foreach twin [lsort -real -index 0 [dict get $table $group]] {
-        if {[lindex $twin 0] > $drive} {
-            return [lindex $twin 1]
-        }
-    }
-    return NULL
-}
-
+# Stronger twins come from the common clock_slew.tcl, which the common ECO
+# reads before its repair
 proc drives_clock_net {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" &&
@@ -256,8 +182,8 @@ proc repair_design {args} {
 
 # The redrawn guides move a trunk run beside a strap only when its strip has
 # at most one free track, and the router left strips with two free tracks
-# beside an M7 strap for M5 under it. Before the first route, every M6 or
-# M7 run of a clock net about to be routed whose strip has fewer than four
+# beside an M7 strap for M5 under it. Before each route, every M6 or M7
+# run of a clock net about to be routed whose strip has fewer than four
 # free tracks moves to the nearest strip with four, joined at both ends on
 # both trunk layers. Guides a gcell wider on every run let the router drop
 # lower instead.
@@ -373,9 +299,7 @@ proc shift_runs_off_straps {} {
 rename detailed_route detailed_route_guided
 
 proc detailed_route {args} {
-    if {!$::second_round} {
-        shift_runs_off_straps
-    }
+    shift_runs_off_straps
     return [detailed_route_guided {*}$args]
 }
 
