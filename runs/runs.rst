@@ -878,6 +878,12 @@ release run, top           adfb465         SIGNOFF PASS, 31 passed, with the rel
 CI at 4367b7a              4367b7a         CI PASS in 9.6 min beside the top's release run, clean clone, empty HOME
 make top, final stage      16b7e13         same DEF and netlist as on 51a11f2, same GDS but for its dates
 CI at 6fd573a              6fd573a         CI PASS in 15.0 min, clean clone, empty HOME
+CI at 7f4488f              7f4488f         CI PASS in 17.5 min beside the lane's stages, clean clone, empty HOME
+make signoff, lane         7f4488f         SIGNOFF PASS, 28 passed, setup +3.4 ps, hold +10.8 ps
+make signoff, top          7f4488f         SIGNOFF PASS, 30 passed, setup +3.8 ps, hold +8.9 ps
+make signoff, own checks   7f4488f         clock slew 6 of 6 at both levels, 42.64 and 41.76 ps; flat 6 of 6
+make signoff, trunks       7f4488f         clock layers fail, 12 of 150 and 8.6 um, 23 of 245 and 9.2 um
+make handoff               7f4488f         Liberty check passes at SS aged and FF, 4,380 arcs, 3.04 ps worst
 =========================  ==============  ==================================================
 
 The records are these.
@@ -904,3 +910,4 @@ The records are these.
 - runs/20_top_on_scan_output_budget.rst: make signoff with the lane's scan-output budget, flat hand-off views, the surviving top mutant and the bench's requeue fault.
 - runs/21_merge_count_scan_enable_rebuild.rst: the merge's tile count, scan_en timed in the shift mode, the SLVT share on the final databases, and both levels built again.
 - runs/22_top_eco_sizing_trunk_strips.rst: the top's ECO sizes cells on the extraction and moves trunk runs off straps, and the top's sign-off passes.
+- runs/23_clock_slew_every_corner.rst: clock pins held to the grade's 45 ps at every corner, the ECO's clock slew repair and both levels built again.
