@@ -9,12 +9,12 @@ Hamilton-RFD Integration Notes
 
 ``rfd_top`` is the reference-frame decompressor of the video decoder core. It is delivered as one hardened block with four copies of the hardened lane ``rfd_lane`` inside it, built in ASAP7 for 1.06 GHz at SS, 0.63 V and 100 C with 5% OCV and a 7% aging derate. The lane is not a separate deliverable, but its netlist and parasitics are handed off so that the block can be timed flat.
 
-The figures below come from the lane of run 21 and the top of run 22 unless they name another run. The lane passes every check of its sign-off on commit d165707, and again on commit 51a11f2. The top's final stage ran in ``make signoff`` on commit 51a11f2, and its sign-off passes every check on commit a02ac13, so the block is signed off at both levels. The hand-off files of section 2 are made from the same final databases on commit 51a11f2. Figures marked "development" were measured for these notes on the development databases, the routed top of build/flow_th (commit 130d890) with the lane of build/flow_l12, in the hand-off run build/hB/handoff, and were not measured again on runs 21 and 22.
+The figures below come from the lane and the top of run 23 unless they name another run. Both levels were built in ``make signoff`` on commit 7f4488f, and both pass every check of their sign-off in that run, so the block is signed off at both levels. The hand-off files of section 2 are made from the same final databases on commit 7f4488f. Figures marked "development" were measured for these notes on the development databases, the routed top of build/flow_th (commit 130d890) with the lane of build/flow_l12, in the hand-off run build/hB/handoff, and were not measured again on runs 21 to 23.
 
 2. Hand-off files
 =================
 
-``make handoff -j2`` writes the files given in the following table into build/handoff. The level databases are taken from ``HANDOFF_TOP`` and ``HANDOFF_LANE``, which default to the final results of build/flow and can point at a trial build. Every view is written in an openroad or sta session of its own. A session at the top takes up to 3.9 GB, so at most two run together. The hand-off of run 21 took 17 minutes, of which each timing view took 8 minutes and each check against flat timing 7.5 minutes.
+``make handoff -j2`` writes the files given in the following table into build/handoff. The level databases are taken from ``HANDOFF_TOP`` and ``HANDOFF_LANE``, which default to the final results of build/flow and can point at a trial build. Every view is written in an openroad or sta session of its own. A session at the top takes up to 3.9 GB, so at most two run together. The hand-off of run 23 took 18 minutes, of which each timing view took 8 minutes and each check against flat timing 6 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -177,27 +177,29 @@ The three clocks are mutually asynchronous. Their ports are on the west edge at 
    * - core_clk
      - 0.943 ns
      - 10 ns
-     - 561.1 / 410.5 / 336.0 ps
-     - 464.6 to 628.8 ps
-     - 289.2 to 377.0 ps
+     - 587.7 / 429.8 / 351.8 ps
+     - 488.1 to 658.3 ps
+     - 304.2 to 392.5 ps
    * - fabric_clk
      - 1.000 ns
      - 10 ns
-     - 548.0 / 399.3 / 325.8 ps
-     - 456.7 to 604.7 ps
-     - 282.9 to 355.7 ps
+     - 546.8 / 398.3 / 324.9 ps
+     - 455.4 to 595.7 ps
+     - 282.3 to 349.3 ps
    * - reg_clk
      - 5.000 ns
      - 10 ns
-     - 97.9 / 72.2 / 59.3 ps
-     - 73.4 to 94.7 ps
-     - 47.0 to 58.9 ps
+     - 97.2 / 71.4 / 58.5 ps
+     - 72.9 to 93.2 ps
+     - 46.6 to 57.3 ps
 
-The mean arrivals are sign-off's, and the ranges are the rising-edge figures of the hand-off views. The lanes' own insertion delay, 237.8 to 299.7 ps at SS unaged in the lane's view, lies behind their clock pins.
+The mean arrivals are sign-off's, and the ranges are the rising-edge figures of the hand-off views. The lanes' own insertion delay, 237.8 to 296.8 ps at SS unaged in the lane's view, lies behind their clock pins.
 
-At sign-off the registers on port paths lie within 10.1 ps of the mean for core_clk, 9.0 ps for fabric_clk and 1.9 ps for reg_clk at SS, against limits of 47.2, 50 and 250 ps. The skew among all of the top's own registers is 83.1 ps. The worst clock transition is 40.0 ps at TT, at ``intake/core/header_word[18]``, against the limit of 45 ps.
+At sign-off the registers on port paths lie within 7.4 ps of the mean for core_clk, 9.5 ps for fabric_clk and 1.7 ps for reg_clk at SS, against limits of 47.2, 50 and 250 ps. The skew among all of the top's own registers is 98.6 ps.
 
-The timing views take an ideal transition at the clock ports, where the chip's tree will give a real one. A transition there delays the block's first clock stage, and every arc with it. At the top, the lanes' clock pins see 20.9 to 28.1 ps at SS aged, in the flow's session on the final extraction with the grade's derates. A lane's scan output comes 6.9 ps later with 30 ps at its clock pin than with none (development).
+The grade limits clock transition to 45 ps. Every clock pin of both levels is within it at SS, TT and FF in both modes, the pins of the clock buffers and gates and the clock pins of the SRAMs and the lanes included (scripts/check_clock_slew.tcl). The worst at the top is 41.8 ps at SS, at the input of the fabric_clk leaf buffer ``clkbuf_leaf_288_fabric_clk``, and the worst in the lane is 42.6 ps at SS, at the output packer's gated clock of FIFO slot 3. The figures at the SRAMs' clock pins rest on their typical pin capacitance and are estimates.
+
+The timing views take an ideal transition at the clock ports, where the chip's tree will give a real one. A transition there delays the block's first clock stage, and every arc with it. At the top, the lanes' clock pins see 25.3 to 31.2 ps at SS on the sign-off extraction. A lane's scan output comes 6.9 ps later with 30 ps at its clock pin than with none (development).
 
 5. Timing views
 ===============
@@ -226,7 +228,7 @@ Arc                Arcs    SS aged, worst      FF, worst           Where
 =================  ======  ==================  ==================  =============================
 setup              1,448   0.00 ps             0.00 ps             every input
 hold               1,436   0.00 ps             0.00 ps             every input
-clock-to-output    1,484   -3.11 ps            -2.64 ps            ``disp_out_data[125]``
+clock-to-output    1,484   -3.04 ps            -2.73 ps            ``scan_out[7]``, ``disp_out_data[284]``
 insertion          12      0.00 ps             0.00 ps             every clock
 =================  ======  ==================  ==================  =============================
 
@@ -254,52 +256,52 @@ The ranges of the views' arcs are given for each interface in the following tabl
      - Clock-to-output, SS aged
      - Clock-to-output, FF
    * - ``cmp_*`` inputs
-     - -239.4 to -57.9 ps
-     - 396.5 / 249.0 ps
+     - -235.8 to -59.6 ps
+     - 407.6 / 249.9 ps
      -
      -
    * - ``cmp_ready``, ``cmp_space``
      -
      -
-     - 783.4 to 842.5 ps
-     - 435.7 to 464.6 ps
+     - 762.9 to 831.3 ps
+     - 426.0 to 459.9 ps
    * - ``disp_in_*``
-     - -271.9 to -174.3 ps
-     - 427.4 / 253.6 ps
+     - -252.3 to -173.0 ps
+     - 414.6 / 255.0 ps
      -
      -
    * - ``disp_out_*``
      -
      -
-     - 794.3 to 993.8 ps
-     - 446.9 to 547.3 ps
+     - 792.9 to 995.5 ps
+     - 444.9 to 553.7 ps
    * - ``pix_ready``
-     - -82.2 to -62.9 ps
-     - 393.5 / 245.5 ps
+     - -112.9 to -103.1 ps
+     - 435.0 / 270.0 ps
      -
      -
    * - ``pix_*`` outputs
      -
      -
-     - 823.1 to 1,098.0 ps
-     - 464.5 to 620.2 ps
+     - 850.9 to 1,126.9 ps
+     - 480.9 to 630.9 ps
    * - ``reg_*`` inputs
-     - 61.1 to 242.5 ps
-     - 2.1 / 9.2 ps
+     - 55.0 to 241.7 ps
+     - 8.1 / 13.4 ps
      -
      -
    * - ``reg_ack``, ``reg_rdata``
      -
      -
-     - 264.7 to 298.5 ps
-     - 141.8 to 158.3 ps
+     - 253.0 to 326.8 ps
+     - 136.3 to 173.7 ps
    * - ``scan_out``
      -
      -
-     - 923.1 to 1,034.6 ps
-     - 517.7 to 607.4 ps
+     - 954.9 to 1,062.4 ps
+     - 534.5 to 611.0 ps
 
-Hold is the greatest over the interface's inputs, and clock-to-output is read at 5 fF. The ``pix_*`` and ``scan_out`` figures exceed the core period because they count from the clock port, and the block's registers take core_clk about 561 ps after it at SS. Only four bits of ``reg_wdata`` reach a register, so the view has arcs for those alone.
+Hold is the greatest over the interface's inputs, and clock-to-output is read at 5 fF. The ``pix_*`` and ``scan_out`` figures exceed the core period because they count from the clock port, and the block's registers take core_clk about 588 ps after it at SS. Only four bits of ``reg_wdata`` reach a register, so the view has arcs for those alone.
 
 6. Resets
 =========
@@ -351,23 +353,23 @@ The shift procedure is as follows.
 3. Run core_clk, fabric_clk and reg_clk from one tester clock at 100 MHz, and shift 1,756 cycles to load or unload every chain.
 4. Drive ``scan_en`` low for capture.
 
-In the functional mode ``scan_en`` must be low, and ``scan_out`` is then undefined. The shift mode is timed at 10 ns with the three clocks as one group, and its hold passes at +8.0 ps at FF. The project's shift simulation passes every chain of the routed top with the lanes' routed netlists in 1,852 cycles.
+In the functional mode ``scan_en`` must be low, and ``scan_out`` is then undefined. The shift mode is timed at 10 ns with the three clocks as one group, and its hold passes at +8.9 ps at FF. The project's shift simulation passes every chain of the routed top with the lanes' routed netlists in 1,852 cycles.
 
 10. Power and supply
 ====================
 
-The block draws 158.7 mW at TT on the sustained workload, of which 113.9 mW is in the macros. Each lane counts with the 27.23 mW of its own run. Both figures rest on the typical-only SRAM views and are estimates.
+The block draws 156.9 mW at TT on the sustained workload, of which 112.9 mW is in the macros. Each lane counts with the 26.99 mW of its own run. Both figures rest on the typical-only SRAM views and are estimates.
 
 The 2% static drop of each rail is split into 1.6% at the top and 0.4% in the lane, since the drops of the two levels add. The drops at the sustained workload are given in the following table.
 
 =======  ================  ================  ==============  =======
 Rail     Top (1.6%)        Lane (0.4%)       Sum             Limit
 =======  ================  ================  ==============  =======
-VDD      1.093%            0.298%            1.391%          2%
-VSS      1.436%            0.316%            1.752%          2%
+VDD      1.112%            0.298%            1.410%          2%
+VSS      1.435%            0.316%            1.751%          2%
 =======  ================  ================  ==============  =======
 
-The top's figures come from its sign-off of run 22 and the lane's from ``make signoff`` of run 21. The top's analysis assumes a bump array at a 40 um pitch over the block, 7 columns by 5 rows, centred on the die, with VDD and VSS in a chessboard, 18 VDD bumps and 17 VSS bumps. Each bump feeds its net over a 16 um pad on M9, given as source points every 2 um along each M9 strap of its net under the pad, 324 points for VDD and 306 for VSS. The top's mesh has M8 and M9 straps 1.6 um wide at an 8 um pitch. A chip that feeds the block with fewer bumps, or through a smaller pad, must analyse the drop again, because M9 is thin and the top's share has 0.16% left on VSS.
+Both come from the sign-off of run 23. The top's analysis assumes a bump array at a 40 um pitch over the block, 7 columns by 5 rows, centred on the die, with VDD and VSS in a chessboard, 18 VDD bumps and 17 VSS bumps. Each bump feeds its net over a 16 um pad on M9, given as source points every 2 um along each M9 strap of its net under the pad, 324 points for VDD and 306 for VSS. The top's mesh has M8 and M9 straps 1.6 um wide at an 8 um pitch. A chip that feeds the block with fewer bumps, or through a smaller pad, must analyse the drop again, because M9 is thin and the top's share has 0.17% left on VSS.
 
 11. Estimates
 =============
@@ -385,8 +387,8 @@ The fakeram GDS cells are empty, so rfd_top.gds holds no SRAM layout. The chip m
 
 The following items are open.
 
-- Clock trunk wire leaves M6 and M7 outside pin access in 25 of 242 trunk nets at the top, 10.9 um in all, and in 12 of 150 at the lane, 11.4 um (clock_layers_rfd_top.txt, clock_layers_rfd_lane.txt).
-- Figures marked "development" were not measured again on runs 21 and 22.
+- Clock trunk wire leaves M6 and M7 outside pin access in 23 of 245 trunk nets at the top, 9.2 um in all, and in 12 of 150 at the lane, 8.6 um (clock_layers_rfd_top.txt, clock_layers_rfd_lane.txt).
+- Figures marked "development" were not measured again on runs 21 to 23.
 - The views take an ideal transition at the clock ports (section 4).
 - In the top's GDS every shape of the library cells that the lane also uses stands twice, since the lane's GDS was merged with its own copies of those cells. The shapes are identical, and drc and lvs pass on the GDS.
 - The M9 supply straps end 9 nm past the south and north edges, in the GDS and in the abstract's supply pins, 74 rectangles in all. On the final top, from which the GDS is written, 54 VSS shapes on M1, M2, M3 and M5, most of them straps in the central column, also end up to 23 nm past the north edge, and the abstract leaves them out of its pins. The abstract's obstructions are cut back to the outline.
