@@ -884,6 +884,7 @@ make signoff, top          7f4488f         SIGNOFF PASS, 30 passed, setup +3.8 p
 make signoff, own checks   7f4488f         clock slew 6 of 6 at both levels, 42.64 and 41.76 ps; flat 6 of 6
 make signoff, trunks       7f4488f         clock layers fail, 12 of 150 and 8.6 um, 23 of 245 and 9.2 um
 make handoff               7f4488f         Liberty check passes at SS aged and FF, 4,380 arcs, 3.04 ps worst
+CI at 5620cb6              5620cb6         CI PASS in 17.8 min, clean clone, empty HOME
 =========================  ==============  ==================================================
 
 The records are these.
