@@ -48,7 +48,7 @@ The first round found six nets at or over 42.75 ps on the routed lane's placemen
 
 The swap round also found the setup that the common rounds always leave, -36.4 ps before its 289 swaps and +2.8 ps after, as in run 21 (285 swaps, +3.6 ps).
 
-The lane passes its sign-off (SIGNOFF PASS, 28 passed), with setup +3.4 ps at SS and hold +10.8 ps at FF in the functional mode, and the clock check reads 26.0 ps at TT. The new own check reads every one of the lane's 6,093 clock pins within 45 ps in both modes at every corner. The worst is the output of the gate of the output FIFO's slot 3 at 42.64 ps at SS, and 35.7 and 35.2 ps at TT and FF. The other own checks give what they gave in run 21: reset in every order, 4 chains in 1,224 cycles, 56.9% utilization, 3.0% SLVT, and the clock-layer check fails with 12 of 150 trunk nets.
+The lane passes its sign-off (SIGNOFF PASS, 28 passed), with setup +3.4 ps at SS and hold +10.8 ps at FF in the functional mode, and the clock check reads 26.0 ps at TT. The new own check reads every one of the lane's 6,093 clock pins within 45 ps in both modes at every corner. The worst is the input of the root buffer on the gated clock of the output FIFO's slot 3 (``clkbuf_0_lane_out/fifo_slot[3].entry_clock/A``) at 42.64 ps at SS, and 35.7 and 35.2 ps at TT and FF. The other own checks give what they gave in run 21: reset in every order, 4 chains in 1,224 cycles, 56.9% utilization, 3.0% SLVT, and the clock-layer check fails with 12 of 150 trunk nets.
 
 5. The own check
 ================
